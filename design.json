@@ -1,0 +1,36 @@
+{
+  "top": "angle_cfar",
+  "files": [
+    "rtl/cfar_engine_pkg.sv",
+    "rtl/sram_sp_256x32.sv",
+    "rtl/sram_tp_256x32.sv",
+    "rtl/sram_sp_256x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/cfar_engine.sv",
+    "rtl/angle_cfar.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
+    {"port": "fclk", "period_ns": 14.285, "target_ns": 14.285}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "frst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "angle_cfar_tb",
+    "files": ["tb/angle_cfar_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cfar_model.py",
+  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/angle_cfar/config.mk", "sdc": ["constraints/angle_cfar_func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_cell", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,45 @@
+// Single-port 256x32 SRAM wrapper
+
+module sram_sp_256x32 (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [7:0]  addr,
+    input  logic [31:0] wdata,
+    output logic [31:0] rdata
+);
+
+    logic [31:0] dout;
+
+    // tie delay control high and keep BIST off
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_mem (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (enable & write),
+        .A_REN       (enable & ~write),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0)
+    );
+
+    // register read data at the macro pins
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rdata <= '0;
+        end else begin
+            rdata <= dout;
+        end
+    end
+
+endmodule
