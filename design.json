@@ -8,29 +8,87 @@
     "rtl/clock_gate.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_register.sv",
+    "rtl/event_counter.sv",
+    "rtl/engine_fill.sv",
+    "rtl/engine_hpass.sv",
+    "rtl/engine_window.sv",
+    "rtl/engine_vpass.sv",
+    "rtl/engine_test.sv",
+    "rtl/engine_top4.sv",
+    "rtl/engine_refine.sv",
+    "rtl/engine_result.sv",
+    "rtl/engine_sequencer.sv",
     "rtl/cfar_engine.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/cfg_sync.sv",
+    "rtl/desc_queue.sv",
+    "rtl/gather.sv",
+    "rtl/dispatch.sv",
+    "rtl/disp_repeater.sv",
+    "rtl/res_repeater.sv",
+    "rtl/merger.sv",
     "rtl/angle_cfar.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "fclk", "period_ns": 14.285, "target_ns": 14.285}
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "fclk",
+      "period_ns": 14.285,
+      "target_ns": 14.285
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "frst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "frst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "angle_cfar_tb",
-    "files": ["tb/angle_cfar_tb.sv"],
+    "files": [
+      "tb/angle_cfar_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cfar_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/angle_cfar/config.mk", "sdc": ["constraints/angle_cfar_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_cell", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/angle_cfar/config.mk",
+    "sdc": [
+      "constraints/angle_cfar_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_cell",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -98,7 +98,7 @@ Top-level ports
      - 
      - AHB-Lite slave inputs (HSEL, HADDR, HTRANS, HWRITE, HSIZE, HWDATA,
        HREADY), sampled on ``fclk``.
-   * - ``ahb_rdata[31:0]``, ``ahb_readyout``, ``ahb_resp``
+   * - ``ahb_rdata[31:0]``, ``ahb_readyout``, ``ahb_resp[0:0]``
      - out
      - 
      - AHB-Lite slave outputs (HRDATA, HREADYOUT, HRESP). The slave has no
@@ -162,13 +162,16 @@ The memory sends a word only against a credit. The block holds 16 credits:
 1. While ``rst_n`` is low, and while the block's reset synchroniser holds the
    core in reset, ``gth_rd_credit`` is 0.
 2. After the core leaves reset, the block waits until it has sampled
-   ``gth_req_ready`` high once. It then grants the 16 starting credits, one
-   pulse per cycle on ``gth_rd_credit``.
+   ``gth_req_ready`` high on any edge, whether or not a request is
+   transferred on it. It then grants the 16 starting credits, one
+   pulse per cycle on ``gth_rd_credit`` in each cycle that rule 3 leaves
+   free.
 3. The block returns one credit for every word, in the cycle in which the word
    is written into an engine's spectrum memory.
 
-The spectrum memory shares ``rst_n``, so it holds no credits after a core
-reset, and it raises ``gth_req_ready`` only once it can count credits. A word
+The spectrum memory shares ``rst_n``. A core reset makes it drop its
+credits, the row requests it has accepted and the words it has not yet sent,
+and it raises ``gth_req_ready`` only once it can count credits again. A word
 that arrives without a credit, or while the core is in reset, is a protocol
 error and its effect is undefined. A word reaches the engine's spectrum memory
 five ``clk`` edges after it is sampled at the port. No stage between them
@@ -274,7 +277,9 @@ A write to ``CFAR`` with ``guard`` above 2, ``train`` of 0 or above 4, or
 ``guard + train`` above 4 is ignored as a whole and sets ``param_error``.
 ``busy`` is 1 while a descriptor is queued or a detection is in flight.
 ``core_ready`` is 1 once the core has left reset and has received the
-registers at least once since. ``queue_level``, ``busy``, ``DETECTIONS`` and
+registers at least once since. While the core is in reset, ``queue_level``,
+``busy``, ``core_ready``, ``DETECTIONS`` and ``TARGETS`` read 0. Unused bits
+of every register read 0. ``queue_level``, ``busy``, ``DETECTIONS`` and
 ``TARGETS`` are sampled in the core domain and reach the fabric side a few
 cycles late, so a read gives a recent value, not the current one.
 
@@ -328,7 +333,8 @@ output is registered inside the engine.
    * - ``disp_ready``
      - out
      - 1
-     - A fill bank is free.
+     - At least one of the engine's two spectrum banks is free to take a
+       detection.
    * - ``res_valid``, ``res_ready``
      - out, in
      - 1
@@ -349,9 +355,13 @@ output is registered inside the engine.
 
 The top sends ``disp_start`` only while ``disp_ready`` is high, and then
 ignores ``disp_ready`` of that engine for 8 cycles, which covers its round
-trip. At least one cycle after ``disp_start`` it sends the 256 words of the
+trip. The engine must therefore drive ``disp_ready`` low, when its last free
+bank has been taken, no later than the second edge after the one at which its
+input register captures ``disp_start``. At least one cycle after ``disp_start`` it sends the 256 words of the
 detection, addresses 0 to 255 in order. The bank is full after the 256th
-word. An engine sends each detection's results as one burst of
+word. An engine can hold two started detections, one a bank. It fills them in
+the order of their starts, so the words of a second start go to the other bank
+and follow the 256th word of the first. An engine sends each detection's results as one burst of
 ``max(res_count, 1)`` transfers. A detection with no kept peak sends one
 transfer with ``res_count`` 0, whose ``res_data`` is ignored.
 
@@ -368,6 +378,12 @@ Shared resources
        is lost.
    * - Descriptor while ``CTRL.enable`` is 0
      - ``desc_ready`` is low. Queued and dispatched detections go on.
+   * - Descriptor just after a core reset
+     - ``desc_ready`` stays low until ``core_ready`` would read 1, so the
+       first descriptor always sees the fabric's register values.
+   * - Descriptors back to back
+     - The queue takes at least one descriptor every two cycles.
+       ``desc_ready`` is low for one cycle for each read of the queue SRAM.
    * - Two engines offer results in one cycle
      - The merger takes one transfer a cycle, by round robin over the
        engines. The other waits with ``res_ready`` low. The order between

@@ -67,6 +67,9 @@ A bin is a candidate when both hold:
 * ``X[e][a]`` is greater than each of its eight neighbours ``X[e+f][a+d]``
   with *f* and *d* in -1..1, not both 0.
 
+The threshold can reach 27 bits, so the comparison is made at full width. Two
+equal neighbouring bins form a plateau, and neither is a candidate.
+
 Strongest four
 ~~~~~~~~~~~~~~
 
@@ -94,3 +97,158 @@ Record
 
 ``margin = (X[e][a] - thr[e][a]) >> 5``. The other fields come straight from
 the descriptor and the kept bin.
+
+Data flow and throughput
+------------------------
+
+A descriptor enters the 256-entry queue (``desc_queue`` on ``u_desc_mem``).
+The dispatch unit takes the oldest descriptor once an engine has a free fill
+bank and the merger has a free reorder slot. It reserves both, sends the
+engine ``disp_start`` with the slot number, the indices and the CFAR
+parameters that the core holds at that moment, and hands the detection to the
+gather unit. Only then does the gather unit issue the detection's 16 row
+requests. The words that come back are routed to the reserved engine in
+arrival order, addresses 0 to 255.
+
+A word takes exactly five ``clk`` edges from the port to the engine's spectrum
+SRAM, with no stage that can stall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 1
+     - port register in ``gather``
+     - south end of the spine
+   * - 2
+     - dispatch register in ``dispatch``
+     - south end of the spine
+   * - 3
+     - repeater ``u_disp_rep0`` to ``u_disp_rep3``
+     - spine, beside each engine
+   * - 4
+     - engine input register
+     - west edge of the engine
+   * - 5
+     - SRAM write
+     - ``u_spec0`` or ``u_spec1``
+
+The credit for a word is returned in the cycle of edge 5. With the memory's
+own register on each side, a credit comes back about seven cycles after its
+word left, so 16 credits leave the memory never waiting for one at one word a
+cycle, with room for nine more cycles of memory latency.
+
+One detection is 256 words, so the gather port sets the rate at one detection
+every 256 cycles. The four engines take detections in turn, so an engine has
+1,024 cycles for each. Its period is the horizontal pass (256 cycles) plus the
+vertical and test pass, since the refine pass of one detection overlaps the
+horizontal pass of the next. At K = 4 the reference model's schedule
+(``model/cfar_model.py --cycles``) gives 648 cycles when two bins are tested a
+cycle and 904 at one, where every column-pair walk refills its shift register
+before it tests. Both leave the engines ahead of the gather. ``TEST_BINS`` in
+the engine package selects the number. It is 1, because that brings the
+placed engine nearest the 17,000-cell estimate: the first placements at
+7.142 ns gave 20,744 cells at 2 and 20,206 at 1 (runs/ has both). One bin a
+cycle saves little, because the local-maximum test runs first and two
+neighbouring bins can never both pass it, so one threshold multiplier serves
+both lanes at either value.
+
+Each engine returns its results through a two-entry skid buffer in the spine
+(``u_res_rep0`` to ``u_res_rep3``) to the merger, which writes them into the
+reorder SRAMs by slot and rank and sends the slots in order. Slot *s* of 128
+lives in ``u_rob0`` for even *s* and ``u_rob1`` for odd *s*, at address
+``{s[6:1], rank}``.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the southwest corner. The top owns the tree from the port to
+every sink, including the engines' clock pins. A trunk runs up the spine to
+its midpoint, about 1.5 mm from the port, where a binary tree splits at equal
+wire length to the four engines' clock pins (about 0.77 mm to each half and
+0.38 mm on to each engine) and to the roots of the top's own register
+clusters. The far engine is therefore about 2.6 mm of clock wire from the
+port, and so are the near ones.
+
+.. list-table:: Clock latency budget at the slow corner
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - ``clk`` port to each engine's clock pin
+     - 2.4 ns, the four pins within 0.1 ns of each other
+   * - engine clock pin to its registers and SRAMs
+     - 1.2 ns, spread at most 0.25 ns
+   * - ``clk`` port to every top register and SRAM clock pin
+     - within 0.15 ns of the mean engine register arrival (about 3.6 ns)
+
+The worst spread between any two sinks of the core domain is then
+0.1 + 0.25 = 0.35 ns against the 0.6 ns skew limit, and the largest insertion
+delay is about 3.6 + 0.1 + 0.125 = 3.8 ns against 5.1 ns. SRAM clock pins are
+balanced with the registers and never hang on a separate macro tree. Every
+engine instance has the same clock-latency budget, because one partition
+constraint set serves all four.
+
+``fclk`` and ``frst_n`` serve only the AHB slave and its side of the
+register handshake. ``rst_n`` is synchronised by two registers
+(``u_rst_sync``) and then passes one register per engine, so all engines
+leave reset in the same cycle. In test mode the reset nets behind the
+synchroniser and behind each engine's reset register come straight from the
+reset ports, so that shifting never resets a register, and the tester holds
+the ports inactive.
+
+Every register is a scan register, and every clock gate's test enable is
+``scan_en``. Chains never mix clock domains: chains 0 to 15 are the engines'
+(four each), chains 16 to 18 hold the top's core registers and chain 19 its
+fabric registers. No chain ends on a synchroniser's first stage.
+
+Floorplan
+---------
+
+The outline is about 1.62 mm wide and 3.0 mm tall. The top's logic forms a
+spine about 0.38 mm wide along the west edge, and the four engines are stacked
+to its east, ``u_engine0`` at the south, with 30 um channels between them.
+Data enters at the southwest and leaves at the northwest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - south end of the spine
+     - ``u_desc_mem`` turned R90, queue, gather and dispatch, beside the
+       ``desc_`` and ``gth_`` pins and the clock root
+   * - middle of the spine
+     - dispatch and result repeaters, the clock trunk and its branch points
+   * - north end of the spine
+     - merger with ``u_rob0`` (R90) and ``u_rob1`` (R270), pins facing one
+       shared channel, about 380 x 824 um together; AHB slave and handshake,
+       below the ``tgt_`` and ``ahb_`` pins
+   * - each engine, about 1.2 x 0.72 mm
+     - ``u_hsum`` along the north edge with pins facing south, ``u_spec0``
+       and ``u_spec1`` side by side along the south edge with pins facing
+       north, logic between them, every port on the west edge
+
+The engine's size follows from 52% utilization, counted as standard-cell area
+over the core less the macros and their halos. The three engine SRAMs take
+96,284 + 2 x 49,492 = 195,268 um2, about 235,000 um2 with their halos, which
+leaves about 590,000 um2 of a 1.2 x 0.72 mm engine for cells. The outline is
+fixed at RTL freeze from the placed areas of both levels.
+
+Power
+-----
+
+Each partition has Metal1 rails, Metal5 and TopMetal1 straps, and Metal5
+straps over each SRAM that reach its Metal4 supply pins. TopMetal1 runs
+vertically, so its straps are what reach the engine's Metal1 rails. The top
+has Metal1 rails, vertical TopMetal1 straps in the spine that also cross the
+turned SRAMs' Metal4 pins, and horizontal TopMetal2 straps that join each
+engine's TopMetal1 pins. Where a TopMetal2 line is wider than 5 um and runs
+beside another for over 50 um, the two are at least 5 um apart (the kit's
+TM2.bR). The static IR-drop limit of 3% per rail is shared as 1.5% for the
+engine and 1.5% for the top, since their drops add.
+
+Signals route on Metal1 to Metal5 inside the engines and on Metal1 to
+TopMetal1 at the top. TopMetal2 carries power only.

@@ -1,0 +1,143 @@
+Design review
+=============
+
+Each row is a fault shown by a worked case against the plan, with the fix that
+the specification now carries and the test or run that shows it. The status
+column says where the test or run stands today.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - At guard 2 and training 2, a spectrum of zeros with one bin of 263
+       gives stored row sums of 256 after the 4-bit rounding and an exact
+       guard sum of 263, so the training sum is -7, wraps, and the only target
+       is lost. A peak of 40,000 with eight neighbours of 20,001 fails the
+       same way at guard 1, training 1.
+     - serious
+     - Every guard row is rounded with the shift of the stored sums before it
+       is subtracted (specification, Training sum), so the training sum can
+       never be negative.
+     - Both cases in the reference model's self-check and as directed bench
+       runs from tests/cases; an assertion in the engine on the sign of the
+       training sum.
+     - open
+   * - DR-2
+     - With one bin tested per cycle at K = 4, a walk takes 40 cycles and a
+       detection about 1,030 cycles against the 1,024 that an engine has.
+     - serious
+     - Refine overlaps the next horizontal pass, and at one bin per cycle the
+       next walk's shift register fills on idle read cycles, for about 770
+       cycles at 1 and 640 at 2.
+     - The reference model's cycle count for both values at K = 4, and the
+       sustained workload run (``FIGURE cycles_per_cell`` at most 260).
+     - open
+   * - DR-3
+     - The 3x3 neighbourhood and the guard window need three words per row
+       from a bank that gives one a cycle, which would take 1,152 cycles.
+     - serious
+     - A register window of three column pairs (1,536 flops). Pairs 15 and 0
+       are captured during the horizontal pass, and walk *p* reads pair
+       *p* + 1.
+     - Directed runs with peaks in columns 0, 1, 30 and 31 and rows 0 and
+       15, against the model.
+     - open
+   * - DR-4
+     - Starting the vertical walk at pair 0 straight after the horizontal
+       pass reads row 15's wrapped sums in the cycle in which they are
+       written, and the two-port SRAM gives stale or unknown data.
+     - minor
+     - The walk starts only on sums already written.
+     - An assertion in the two-port SRAM wrapper on a read and a write of one
+       address in one cycle, and a directed run with a peak in row 15.
+     - open
+   * - DR-5
+     - A core reset in mid-gather loses the words in flight and their
+       credits, and the memory is left with none, so the block hangs with
+       the queue full.
+     - serious
+     - The spectrum memory shares the core reset and holds no credits after
+       it. The block grants the 16 starting credits one a cycle after reset,
+       and a word arrives only against a credit granted since.
+     - A bench run that resets the core at every word of a row in
+       mid-gather, with the memory model reset too, then checks later
+       detections bit for bit. The message model of the gather protocol.
+     - open
+   * - DR-6
+     - An AHB write in the first ``fclk`` cycle after ``frst_n`` rises is
+       answered OKAY and lost when the slave's reset is synchronised again
+       inside the block.
+     - serious
+     - ``frst_n`` is released on an ``fclk`` edge like any AHB reset and is
+       not synchronised again. It is timed by recovery and removal.
+     - A bench run with a write and read-back in the first ``fclk`` cycle
+       after ``frst_n``, and sign-off's crossing and timing checks.
+     - open
+   * - DR-7
+     - In scan shift, a 0 shifted into the last stage of the reset
+       synchroniser or an engine's reset register resets every register
+       behind it and destroys the chain contents.
+     - serious
+     - In test mode the reset nets behind the synchroniser and behind each
+       engine's reset register come from the reset ports.
+     - The scan shift simulation through every chain with random patterns,
+       and the crossing check in both modes.
+     - open
+   * - DR-8
+     - Clock windows of 0.25 ns for every figure allow two engine registers
+       1.0 ns apart, against a 0.6 ns skew limit.
+     - serious
+     - The four engine clock pins within 0.1 ns of each other, the spread
+       inside an engine at most 0.25 ns, every top sink within 0.15 ns of
+       the mean engine register arrival, for 0.35 ns at worst.
+     - The clock report from the routed databases, per instance and per SRAM
+       group, at every corner.
+     - open
+   * - DR-9
+     - A top grid on TopMetal2 alone never crosses the horizontal Metal1
+       rails or the turned SRAMs' supply pins, so most spine rows and all
+       three top SRAMs stay unconnected.
+     - serious
+     - Vertical TopMetal1 straps in the spine cross the rails and the turned
+       SRAMs' pins.
+     - Sign-off's grid and macro checks at the top, and the IR-drop figure.
+     - open
+   * - DR-10
+     - An engine box of 1.09 x 0.73 mm holds 17,000 cells at 57%, not 52%.
+     - serious
+     - Engines of about 1.2 x 0.72 mm and an outline of about 1.62 x 3.0 mm,
+       fixed at RTL freeze from the placed area.
+     - Utilization measured by the floorplan check at the first placement.
+     - open
+   * - DR-11
+     - The spine is too narrow for ``u_desc_mem`` unturned, and two reorder
+       SRAMs turned alike face one's pins to the other's back.
+     - minor
+     - ``u_desc_mem`` turned R90, ``u_rob0`` R90 and ``u_rob1`` R270, their
+       pins facing one shared channel.
+     - The floorplan check on macro orientation and pin sides, and
+       sign-off's macro check.
+     - open
+   * - DR-12
+     - The block and the spectrum memory each synchronise the release of
+       ``rst_n``. If the memory leaves reset a few cycles after the block,
+       it misses the first starting credits, which are never sent again: two
+       lost credits of 16 give about 293 cycles per detection, and a memory
+       later by the whole grant misses all of them and the block hangs.
+     - serious
+     - The block grants its starting credits only after it has sampled
+       ``gth_req_ready`` high, and the memory keeps ``gth_req_ready`` low in
+       reset and raises it without needing credits (interface description,
+       Gather protocol).
+     - A bench run with the memory released several cycles after the block,
+       which must still reach full throughput; the message model with the
+       memory's release later than the block's, and its variant without the
+       rule, which must fail.
+     - open
