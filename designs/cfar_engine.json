@@ -1,0 +1,82 @@
+{
+  "top": "cfar_engine",
+  "files": [
+    "rtl/cfar_engine_pkg.sv",
+    "rtl/sram_sp_256x32.sv",
+    "rtl/sram_tp_256x32.sv",
+    "rtl/clock_gate.sv",
+    "rtl/engine_fill.sv",
+    "rtl/engine_hpass.sv",
+    "rtl/engine_window.sv",
+    "rtl/engine_vpass.sv",
+    "rtl/engine_test.sv",
+    "rtl/engine_top4.sv",
+    "rtl/engine_refine.sv",
+    "rtl/engine_result.sv",
+    "rtl/engine_sequencer.sv",
+    "rtl/cfar_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "angle_cfar_tb",
+    "instance": "dut.u_engine0",
+    "files": [
+      "rtl/sram_sp_256x64.sv",
+      "rtl/sync_bit.sv",
+      "rtl/reset_sync.sv",
+      "rtl/reset_register.sv",
+      "rtl/event_counter.sv",
+      "rtl/ahb_regs.sv",
+      "rtl/cfg_sync.sv",
+      "rtl/desc_queue.sv",
+      "rtl/gather.sv",
+      "rtl/dispatch.sv",
+      "rtl/disp_repeater.sv",
+      "rtl/res_repeater.sv",
+      "rtl/merger.sv",
+      "rtl/angle_cfar.sv",
+      "tb/angle_cfar_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cfar_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/cfar_engine/config.mk",
+    "sdc": [
+      "constraints/cfar_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,93 @@
+# angle_cfar flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+export TOP_FLOW_DIR := $(PROJECT_DIR)/flow/angle_cfar
+
+export DESIGN_NAME = angle_cfar
+export DESIGN_NICKNAME = angle_cfar
+export PLATFORM = ihp-sg13g2
+export WORK_HOME ?= $(PROJECT_DIR)/build/angle_cfar
+
+# Sources
+# The engine is read as its Liberty view, which makes it a black box.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/angle_cfar_func.sdc
+export SDC_SCAN_ENABLE_FREE = 1
+
+# Macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ENGINE_VIEWS ?= $(PROJECT_DIR)/build/cfar_engine/views
+ENGINE_GDS ?= $(PROJECT_DIR)/build/cfar_engine/results/ihp-sg13g2/cfar_engine/base/6_final.gds
+TOP_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(ENGINE_VIEWS)/cfar_engine.lef
+export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(ENGINE_GDS)
+export LOAD_ADDITIONAL_FILES = 0
+
+# Corners
+# The kit's SRAM views are characterised at -55 C for the fast corner.
+export CORNERS = slow fast
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(ENGINE_VIEWS)/cfar_engine_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(ENGINE_VIEWS)/cfar_engine_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(ENGINE_VIEWS)/cfar_engine_typ.lib
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis with inferred clock gates
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export REMOVE_ABC_BUFFERS = 1
+export CLOCK_GATE_CELL = sg13g2_slgcp_1 GATE:CLK:GCLK
+export CLOCK_GATE_TEST_PIN = SCE
+export CLOCK_GATE_MIN_FLOPS = 8
+export SCAN_ENABLE_PORT = scan_en
+
+# Floorplan
+# top_floorplan.py derives the outline, the macro places and the pin regions.
+export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACE_HALO = 10 10
+export MACRO_KEEPOUT = $(MACRO_PLACE_HALO)
+export MACRO_ORIENTATIONS = R0 R90 R270
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/cut_rows.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Scan: swap before the grid, stitch once cells have places
+# Chains 0 to 15 pass through the engines as the RTL wires them.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_grid.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_legal.tcl
+export SCAN_CHAINS = clk:16-18 fclk:19-19
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_AVOID_LAST = *_sync.meta*
+
+# Placement
+# The spine holds the top's own logic at low density, so cells stay near
+# their ports and macro pins.
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Timing repair at both corners
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
+# Routing: signals on Metal2 to TopMetal1, TopMetal2 for power only
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+# The spine is sparse, and its congestion lies in the long vertical buses
+# through the reorder SRAMs' channel, not at the cells' pins, so the lower
+# layers keep more of their tracks than in the engine.
+export ROUTING_ADJUSTMENTS = Metal2 0.35 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15

@@ -1,0 +1,4 @@
+# Rows with macro keep-outs
+
+lassign $::env(MACRO_KEEPOUT) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
