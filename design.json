@@ -58,6 +58,10 @@
   "bench": {
     "top": "angle_cfar_tb",
     "files": [
+      "tb/spectrum_memory.sv",
+      "tb/descriptor_source.sv",
+      "tb/target_monitor.sv",
+      "tb/ahb_master.sv",
       "tb/angle_cfar_tb.sv"
     ],
     "inc": [],
@@ -66,7 +70,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers +seed=11",
+      "+test=directed +seed=12",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_fabric +seed=5",
+      "+test=reset_sweep +seed=6 +verilator+rand+reset+2",
+      "+test=late_memory +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
@@ -74,7 +87,8 @@
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "cfar_engine"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -101,6 +101,7 @@ module cfg_sync (
     // crossing is taken whole or dropped, never torn.
     clock_gate u_config_hold_gate (
         .clk         (fclk),
+        .rst_n       (1'b1),
         .enable      (config_start),
         .test_enable (test_enable),
         .gated_clk   (config_hold_clk)
@@ -135,6 +136,7 @@ module cfg_sync (
 
     clock_gate u_config_copy_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (config_take),
         .test_enable (test_enable),
         .gated_clk   (config_copy_clk)
@@ -183,6 +185,7 @@ module cfg_sync (
 
     clock_gate u_status_hold_gate (
         .clk         (clk),
+        .rst_n       (1'b1),
         .enable      (status_start),
         .test_enable (test_enable),
         .gated_clk   (status_hold_clk)

@@ -49,6 +49,7 @@ module disp_repeater (
     // Gate the payload, so that only the addressed engine's copy toggles.
     clock_gate u_start_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (in_start),
         .test_enable (test_enable),
         .gated_clk   (start_clk)
@@ -56,6 +57,7 @@ module disp_repeater (
 
     clock_gate u_word_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (in_wr_en),
         .test_enable (test_enable),
         .gated_clk   (word_clk)

@@ -143,6 +143,7 @@ module engine_hpass
     // shift the five-word window
     clock_gate u_window_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (data_valid),
         .test_enable (scan_en),
         .gated_clk   (window_clk)

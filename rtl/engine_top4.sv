@@ -26,6 +26,7 @@ module engine_top4 (
 
     clock_gate u_list_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (insert || clear),
         .test_enable (scan_en),
         .gated_clk   (list_clk)

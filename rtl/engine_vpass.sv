@@ -208,6 +208,7 @@ module engine_vpass
 
     clock_gate u_shift_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (push_now),
         .test_enable (scan_en),
         .gated_clk   (shift_clk)
@@ -263,6 +264,7 @@ module engine_vpass
 
     clock_gate u_line_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (stage[3].valid),
         .test_enable (scan_en),
         .gated_clk   (line_clk)

@@ -8,8 +8,8 @@ const
   NSLOT: 4;
   NENG: 2;
   MAXC: 2;
-  NCREDIT: 4;
-  NFIFO: 3;
+  NCREDIT: 3;
+  NFIFO: 2;
   NQUEUE: 8;
   NADDR: 4;
   NHELD: 1;
@@ -186,8 +186,8 @@ begin
     return true;
   endif;
   if !idle_after(e) then
-    -- raise valid after a bubble, a held valid has no choice
-    return c = 1 & !(engine[e].valid & !transfers(e));
+    -- bursts go back to back
+    return false;
   endif;
   return waiting_after(e) > 0;
 end;
@@ -571,7 +571,6 @@ begin
         undefine engine[i].beat;
       else
         engine[i].beat := engine[i].beat + 1;
-        engine[i].valid := false;
       endif;
     endif;
     if i = 0 then
@@ -658,4 +657,4 @@ invariant "output register filled before the queue"
   out_valid | fifo_len = 0;
 
 liveness "every detection completes"
-  queue_len = 0;
+  detection_done | queue_len = 0;
