@@ -28,7 +28,7 @@ column says where the test or run stands today.
      - Both cases in the reference model's self-check and as directed bench
        runs from tests/cases; an assertion in the engine on the sign of the
        training sum.
-     - open
+     - passes: bench run ``directed`` and the model's self-check
    * - DR-2
      - With one bin tested per cycle at K = 4, a walk takes 40 cycles and a
        detection about 1,030 cycles against the 1,024 that an engine has.
@@ -38,7 +38,7 @@ column says where the test or run stands today.
        cycles at 1 and 640 at 2.
      - The reference model's cycle count for both values at K = 4, and the
        sustained workload run (``FIGURE cycles_per_cell`` at most 260).
-     - open
+     - passes: 256.2 cycles per detection in bench run ``workload``
    * - DR-3
      - The 3x3 neighbourhood and the guard window need three words per row
        from a bank that gives one a cycle, which would take 1,152 cycles.
@@ -48,7 +48,7 @@ column says where the test or run stands today.
        *p* + 1.
      - Directed runs with peaks in columns 0, 1, 30 and 31 and rows 0 and
        15, against the model.
-     - open
+     - passes: bench run ``directed``
    * - DR-4
      - Starting the vertical walk at pair 0 straight after the horizontal
        pass reads row 15's wrapped sums in the cycle in which they are
@@ -57,7 +57,7 @@ column says where the test or run stands today.
      - The walk starts only on sums already written.
      - An assertion in the two-port SRAM wrapper on a read and a write of one
        address in one cycle, and a directed run with a peak in row 15.
-     - open
+     - passes: bench run ``directed``, assertion never fired
    * - DR-5
      - A core reset in mid-gather loses the words in flight and their
        credits, and the memory is left with none, so the block hangs with
@@ -69,7 +69,7 @@ column says where the test or run stands today.
      - A bench run that resets the core at every word of a row in
        mid-gather, with the memory model reset too, then checks later
        detections bit for bit. The message model of the gather protocol.
-     - open
+     - passes: bench run ``reset_core`` and ``make model``
    * - DR-6
      - An AHB write in the first ``fclk`` cycle after ``frst_n`` rises is
        answered OKAY and lost when the slave's reset is synchronised again
@@ -79,7 +79,8 @@ column says where the test or run stands today.
        not synchronised again. It is timed by recovery and removal.
      - A bench run with a write and read-back in the first ``fclk`` cycle
        after ``frst_n``, and sign-off's crossing and timing checks.
-     - open
+     - bench runs ``registers`` and ``reset_fabric`` pass; crossings not
+       run yet
    * - DR-7
      - In scan shift, a 0 shifted into the last stage of the reset
        synchroniser or an engine's reset register resets every register
@@ -140,4 +141,37 @@ column says where the test or run stands today.
        which must still reach full throughput; the message model with the
        memory's release later than the block's, and its variant without the
        rule, which must fail.
-     - open
+     - passes: bench run ``late_memory`` and ``make model``
+
+Changes since the review
+------------------------
+
+The implementation departs from the reviewed plan in the points below. None of
+them has had an independent review yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - The engine's raw window holds two column pairs (1,024 flops), not
+       three. Walk *p* takes pair *p* + 1 straight from the bank read and
+       writes it into the ring of pair *p* - 1 at its last use.
+     - Saves 512 flops with the same read schedule.
+     - Bench runs ``directed`` and ``random`` against the model.
+   * - ``TEST_BINS`` is 1. Each column-pair walk refills its shift register
+       before it tests, so the period at K = 4 is 904 cycles, not about 770.
+     - The placed engine is nearer 17,000 cells at 1 (20,206 against 20,744
+       at 2). The period stays under the 1,024 cycles that an engine has.
+     - The model's cycle count and bench run ``workload``.
+   * - The refine pass reads the four neighbours of each kept bin from the
+       spectrum bank again, and the bank is freed when refine ends.
+     - The strongest-four list then holds only keys, not neighbours.
+     - Bench runs ``random`` with back-to-back detections.
+   * - Every clock gate is open while its reset is asserted.
+     - A gated bank is then clocked through the reset. From a random
+       power-on state, a simulator's edge-triggered model of the asynchronous
+       clear left a closed bank uncleared when its reset net started low.
+     - Bench run ``reset_sweep`` from a random start state.

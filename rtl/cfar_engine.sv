@@ -93,17 +93,23 @@ module cfar_engine
     logic [31:0] horizontal_ring_data;
     logic        horizontal_ring_read;
     logic [3:0]  horizontal_ring_read_row;
+    logic        horizontal_ring_read_next;
+    logic [3:0]  horizontal_ring_read_row_next;
     logic        vertical_ring_write;
     logic        vertical_ring;
     logic [3:0]  vertical_ring_row;
     logic [31:0] vertical_ring_data;
     logic        vertical_ring_read;
     logic [3:0]  vertical_ring_read_row;
+    logic        vertical_ring_read_next;
+    logic [3:0]  vertical_ring_read_row_next;
     logic        ring_write;
     logic        ring_select;
     logic [3:0]  ring_row;
     logic [31:0] ring_data;
     logic [3:0]  ring_read_row;
+    logic [3:0]  ring_read_row_next;
+    logic [3:0]  ring_read_row_held;
     logic [31:0] ring0_data;
     logic [31:0] ring1_data;
 
@@ -208,6 +214,8 @@ module cfar_engine
         .ring_write_data   (horizontal_ring_data),
         .ring_read_enable  (horizontal_ring_read),
         .ring_read_row     (horizontal_ring_read_row),
+        .ring_read_next    (horizontal_ring_read_next),
+        .ring_read_row_next (horizontal_ring_read_row_next),
         .ring0_data        (ring0_data),
         .ring1_data        (ring1_data),
         .sum_write         (sum_write),
@@ -236,6 +244,8 @@ module cfar_engine
         .ring_write_data     (vertical_ring_data),
         .ring_read_enable    (vertical_ring_read),
         .ring_read_row       (vertical_ring_read_row),
+        .ring_read_next      (vertical_ring_read_next),
+        .ring_read_row_next  (vertical_ring_read_row_next),
         .ring0_data          (ring0_data),
         .ring1_data          (ring1_data),
         .candidate_valid     (candidate_valid),
@@ -254,6 +264,10 @@ module cfar_engine
     assign ring_data     = horizontal_ring_write ? horizontal_ring_data : vertical_ring_data;
     assign ring_read_row = horizontal_ring_read ? horizontal_ring_read_row : vertical_ring_read_row;
 
+    // The window registers its read row, so it takes the row of the next cycle.
+    assign ring_read_row_next = horizontal_ring_read_next ? horizontal_ring_read_row_next
+                                                          : vertical_ring_read_row_next;
+
     engine_window u_window (
         .clk          (clk),
         .rst_n        (rst_n),
@@ -262,7 +276,7 @@ module cfar_engine
         .write_ring   (ring_select),
         .write_row    (ring_row),
         .write_data   (ring_data),
-        .read_row     (ring_read_row),
+        .read_row_next (ring_read_row_next),
         .ring0_data   (ring0_data),
         .ring1_data   (ring1_data)
     );
@@ -287,7 +301,6 @@ module cfar_engine
     engine_top4 u_top4 (
         .clk          (clk),
         .rst_n        (rst_n),
-        .scan_en      (scan_en),
         .clear        (vertical_start),
         .insert       (peak_valid),
         .key          (peak_key),
@@ -394,16 +407,29 @@ module cfar_engine
         .rdata      (sum_data)
     );
 
+    // hold the window read row for the check below
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_read_row_held <= '0;
+        end else begin
+            ring_read_row_held <= ring_read_row_next;
+        end
+    end
+
     // catch schedule errors between the passes
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
         end else begin
+            assert (!(horizontal_ring_read || vertical_ring_read) || (ring_read_row_held == ring_read_row))
+            else $error("cfar_engine: window read row registered ahead does not match");
             assert (!(horizontal_read && vertical_read))
             else $error("cfar_engine: both passes read the spectrum");
             assert (!(horizontal_ring_write && vertical_ring_write))
             else $error("cfar_engine: both passes write the window");
             assert (!(horizontal_ring_read && vertical_ring_read))
             else $error("cfar_engine: both passes read the window");
+            assert (!(horizontal_ring_read_next && vertical_ring_read_next))
+            else $error("cfar_engine: both passes read the window in the next cycle");
             assert (!(refine_read && core_read && (refine_bank == core_bank)))
             else $error("cfar_engine: refine and pass read one bank");
             assert (!((refine_read && fill_select[refine_bank]) || (core_read && fill_select[core_bank])))

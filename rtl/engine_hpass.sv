@@ -22,6 +22,8 @@ module engine_hpass
     output logic [31:0] ring_write_data,
     output logic        ring_read_enable,
     output logic [3:0]  ring_read_row,
+    output logic        ring_read_next,
+    output logic [3:0]  ring_read_row_next,
     input  logic [31:0] ring0_data,
     input  logic [31:0] ring1_data,
 
@@ -69,11 +71,12 @@ module engine_hpass
     logic [16:0] pair_sum [4];
     logic [15:0] even_extra;
     logic [15:0] odd_extra;
-    logic [19:0] half;
+    logic [3:0]  round_half;
+    logic [2:0]  round_shift;
     logic [19:0] even_sum;
     logic [19:0] odd_sum;
-    logic [19:0] even_rounded;
-    logic [19:0] odd_rounded;
+    logic [15:0] even_rounded;
+    logic [15:0] odd_rounded;
 
     // count the pass
     always_ff @(posedge clk or negedge rst_n) begin
@@ -169,9 +172,12 @@ module engine_hpass
     assign data_addr         = data_main ? {data_row, data_position - 4'd4}
                                          : {data_previous_row, data_position + 4'd12};
 
-    // The pass owns the ring read port while it is active.
-    assign ring_read_enable = active;
-    assign ring_read_row    = data_previous_row;
+    // The pass owns the ring read port while it is active. The window
+    // registers the read row itself, so it takes the values of the next cycle.
+    assign ring_read_enable   = active;
+    assign ring_read_row      = data_previous_row;
+    assign ring_read_next     = start || (active && (count != LAST_COUNT));
+    assign ring_read_row_next = next_data_count[7:4] - 4'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -256,14 +262,31 @@ module engine_hpass
         end
     end
 
+    // Decode the rounding once per cycle. The shift is held for the whole
+    // pass and stage 4 starts several cycles after the start.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            round_half  <= '0;
+            round_shift <= '0;
+        end else begin
+            round_half  <= 4'd1 << (shift - 3'd1);
+            round_shift <= {shift == 3'd4, shift == 3'd3, shift == 3'd2};
+        end
+    end
+
     // stage 4: complete, round and store the two sums
-    assign half     = 20'd1 << (shift - 3'd1);
     assign even_sum = 20'(pair_sum[0]) + 20'(pair_sum[1]) + 20'(pair_sum[2]) + 20'(pair_sum[3])
-                    + 20'(even_extra) + half;
+                    + 20'(even_extra) + 20'(round_half);
     assign odd_sum  = 20'(pair_sum[0]) + 20'(pair_sum[1]) + 20'(pair_sum[2]) + 20'(pair_sum[3])
-                    + 20'(odd_extra) + half;
-    assign even_rounded = even_sum >> shift;
-    assign odd_rounded  = odd_sum >> shift;
+                    + 20'(odd_extra) + 20'(round_half);
+
+    // select the shift of 2, 3 or 4 with the one-hot decode
+    assign even_rounded = ({16{round_shift[0]}} & even_sum[17:2])
+                        | ({16{round_shift[1]}} & even_sum[18:3])
+                        | ({16{round_shift[2]}} & even_sum[19:4]);
+    assign odd_rounded  = ({16{round_shift[0]}} & odd_sum[17:2])
+                        | ({16{round_shift[1]}} & odd_sum[18:3])
+                        | ({16{round_shift[2]}} & odd_sum[19:4]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -273,7 +296,7 @@ module engine_hpass
         end else begin
             sum_write <= pair_valid;
             sum_addr  <= pair_addr;
-            sum_data  <= {odd_rounded[15:0], even_rounded[15:0]};
+            sum_data  <= {odd_rounded, even_rounded};
         end
     end
 
@@ -281,8 +304,10 @@ module engine_hpass
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
         end else if (pair_valid) begin
-            assert ((even_rounded[19:16] == 4'd0) && (odd_rounded[19:16] == 4'd0))
+            assert (((even_sum >> shift) < 20'h10000) && ((odd_sum >> shift) < 20'h10000))
             else $error("engine_hpass: horizontal sum exceeds 16 bits");
+            assert ((round_half == 4'(4'd1 << (shift - 3'd1))) && (round_shift == {shift == 3'd4, shift == 3'd3, shift == 3'd2}))
+            else $error("engine_hpass: rounding decode out of date");
         end
     end
 

@@ -3,7 +3,6 @@
 module engine_top4 (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
 
     input  logic        clear,
     input  logic        insert,
@@ -17,22 +16,15 @@ module engine_top4 (
 
     logic [3:0] valid;
     logic [3:0] below;
-    logic       list_clk;
 
     // the new key goes above every entry that it beats
     for (genvar index = 0; index < 4; index++) begin : g_compare
         assign below[index] = !valid[index] || (key > entry_key[index]);
     end
 
-    clock_gate u_list_gate (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (insert || clear),
-        .test_enable (scan_en),
-        .gated_clk   (list_clk)
-    );
-
-    always_ff @(posedge list_clk or negedge rst_n) begin
+    // Each entry's enable becomes one clock gate from clk in synthesis. A
+    // list-wide gate above them would put two gates in series on the clock.
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid <= '0;
             for (int index = 0; index < 4; index++) begin
@@ -41,7 +33,7 @@ module engine_top4 (
             end
         end else if (clear) begin
             valid <= '0;
-        end else begin
+        end else if (insert) begin
             if (below[0]) begin
                 valid[0]        <= 1'b1;
                 entry_key[0]    <= key;

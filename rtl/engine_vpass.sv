@@ -27,6 +27,8 @@ module engine_vpass
     output logic [31:0] ring_write_data,
     output logic        ring_read_enable,
     output logic [3:0]  ring_read_row,
+    output logic        ring_read_next,
+    output logic [3:0]  ring_read_row_next,
     input  logic [31:0] ring0_data,
     input  logic [31:0] ring1_data,
 
@@ -71,8 +73,13 @@ module engine_vpass
     logic [3:0]  push_before;
     logic        push_now;
     logic [1:0][18:0] outer;
-    logic [18:0] guard_row_sum [2];
-    logic [18:0] guard_half;
+    logic        row_near;
+    logic        row_far;
+    logic [3:0]  row_half;
+    logic [2:0]  row_shift;
+    logic        column_near;
+    logic        column_far;
+    logic [15:0] guard_row_sum [2];
     logic        line_clk;
     logic [1:0][15:0] guard_line [5];
     logic [3:0][15:0] raw_line [4];
@@ -168,6 +175,8 @@ module engine_vpass
     // with pair p + 1 at the last use of each row
     assign ring_read_enable  = stage[2].valid;
     assign ring_read_row     = stage[2].raw_row;
+    assign ring_read_next    = stage[1].valid;
+    assign ring_read_row_next = stage[1].raw_row;
     assign ring_write_enable = stage[2].valid && stage[2].ring_write;
     assign ring_write_ring   = !stage[2].walk[0];
     assign ring_write_row    = stage[2].raw_row;
@@ -250,16 +259,57 @@ module engine_vpass
         end
     end
 
+    // Decode the guard size and the rounding once per cycle. Both inputs are
+    // held for the whole pass, and stage 3 is reached three cycles after the
+    // start at the earliest, so the decodes are valid before their first use.
+    // The row and column copies are equal, and keep holds them apart to split
+    // the fanout.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_near  <= 1'b0;
+            row_far   <= 1'b0;
+            row_half  <= '0;
+            row_shift <= '0;
+        end else begin
+            row_near  <= (guard >= 2'd1);
+            row_far   <= (guard == 2'd2);
+            row_half  <= 4'd1 << (shift - 3'd1);
+            row_shift <= {shift == 3'd4, shift == 3'd3, shift == 3'd2};
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            column_near <= 1'b0;
+            column_far  <= 1'b0;
+        end else begin
+            column_near <= (guard >= 2'd1);
+            column_far  <= (guard == 2'd2);
+        end
+    end
+
     // stage 3: rounded guard row sums
-    assign guard_half = 19'd1 << (shift - 3'd1);
-
     for (genvar lane = 0; lane < 2; lane++) begin : g_guard_row
-        logic [18:0] near;
-        logic [18:0] far;
+        logic [18:0] near_left;
+        logic [18:0] near_right;
+        logic [18:0] far_left;
+        logic [18:0] far_right;
+        logic [18:0] total;
+        logic        unused_round;
 
-        assign near = (guard >= 2'd1) ? 19'(raw_bin[lane + 1]) + 19'(raw_bin[lane + 3]) : 19'd0;
-        assign far  = (guard == 2'd2) ? 19'(raw_bin[lane]) + 19'(raw_bin[lane + 4]) : 19'd0;
-        assign guard_row_sum[lane] = (19'(raw_bin[lane + 2]) + near + far + guard_half) >> shift;
+        assign near_left  = row_near ? 19'(raw_bin[lane + 1]) : 19'd0;
+        assign near_right = row_near ? 19'(raw_bin[lane + 3]) : 19'd0;
+        assign far_left   = row_far ? 19'(raw_bin[lane]) : 19'd0;
+        assign far_right  = row_far ? 19'(raw_bin[lane + 4]) : 19'd0;
+        assign total      = 19'(raw_bin[lane + 2]) + near_left + near_right + far_left + far_right + 19'(row_half);
+
+        // select the shift of 2, 3 or 4 with the one-hot decode
+        assign guard_row_sum[lane] = ({16{row_shift[0]}} & total[17:2])
+                                   | ({16{row_shift[1]}} & total[18:3])
+                                   | ({16{row_shift[2]}} & {1'b0, total[18:4]});
+        assign unused_round        = ^total[1:0];
     end
 
     clock_gate u_line_gate (
@@ -279,7 +329,7 @@ module engine_vpass
                 raw_line[index] <= '0;
             end
         end else begin
-            guard_line[0] <= {guard_row_sum[1][15:0], guard_row_sum[0][15:0]};
+            guard_line[0] <= {guard_row_sum[1], guard_row_sum[0]};
             for (int index = 1; index < 5; index++) begin
                 guard_line[index] <= guard_line[index - 1];
             end
@@ -313,8 +363,10 @@ module engine_vpass
         logic [1:0]  column;
         logic [15:0] centre;
         logic [15:0] neighbour [8];
-        logic [18:0] near;
-        logic [18:0] far;
+        logic [18:0] near_above;
+        logic [18:0] near_below;
+        logic [18:0] far_above;
+        logic [18:0] far_below;
 
         if (TEST_BINS == 1) begin : g_shared
             assign lane_id[index] = second_lane;
@@ -342,13 +394,13 @@ module engine_vpass
             end
         end
 
-        assign near = (guard >= 2'd1) ? 19'(guard_line[1][lane_id[index]]) + 19'(guard_line[3][lane_id[index]])
-                                      : 19'd0;
-        assign far  = (guard == 2'd2) ? 19'(guard_line[0][lane_id[index]]) + 19'(guard_line[4][lane_id[index]])
-                                      : 19'd0;
+        assign near_above = column_near ? 19'(guard_line[1][lane_id[index]]) : 19'd0;
+        assign near_below = column_near ? 19'(guard_line[3][lane_id[index]]) : 19'd0;
+        assign far_above  = column_far ? 19'(guard_line[0][lane_id[index]]) : 19'd0;
+        assign far_below  = column_far ? 19'(guard_line[4][lane_id[index]]) : 19'd0;
 
         assign lane_magnitude[index] = centre;
-        assign lane_guard[index]     = 19'(guard_line[2][lane_id[index]]) + near + far;
+        assign lane_guard[index]     = 19'(guard_line[2][lane_id[index]]) + near_above + near_below + far_above + far_below;
         assign lane_outer[index]     = outer[lane_id[index]];
     end
 
@@ -386,6 +438,17 @@ module engine_vpass
         end else if (evaluate) begin
             assert ($countones(local_maximum) <= 1)
             else $error("engine_vpass: both lanes of a word are local maxima");
+        end
+    end
+
+    // the decodes match the parameters wherever they are used
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+        end else if (stage[3].valid || stage[4].valid) begin
+            assert ((row_near == (guard >= 2'd1)) && (row_far == (guard == 2'd2))
+                    && (row_half == 4'(4'd1 << (shift - 3'd1))) && (row_shift == {shift == 3'd4, shift == 3'd3, shift == 3'd2})
+                    && (column_near == row_near) && (column_far == row_far))
+            else $error("engine_vpass: guard decode out of date");
         end
     end
 

@@ -30,6 +30,7 @@ module engine_window (
 
             clock_gate u_gate (
                 .clk         (clk),
+                .rst_n       (rst_n),
                 .enable      (word_enable),
                 .test_enable (scan_en),
                 .gated_clk   (word_clk)

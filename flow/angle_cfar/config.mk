@@ -10,8 +10,11 @@ export PLATFORM = ihp-sg13g2
 export WORK_HOME ?= $(PROJECT_DIR)/build/angle_cfar
 
 # Sources
-# The engine is read as its Liberty view, which makes it a black box.
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+# The engine is read as its Liberty view, which makes it a black box, so
+# its own sources are left out.
+ENGINE_SOURCES = rtl/cfar_engine_pkg.sv rtl/cfar_engine.sv rtl/engine_%.sv rtl/sram_tp_256x32.sv
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(filter-out $(ENGINE_SOURCES),\
+    $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/angle_cfar_func.sdc
 export SDC_SCAN_ENABLE_FREE = 1
@@ -46,6 +49,8 @@ export CLOCK_GATE_CELL = sg13g2_slgcp_1 GATE:CLK:GCLK
 export CLOCK_GATE_TEST_PIN = SCE
 export CLOCK_GATE_MIN_FLOPS = 8
 export SCAN_ENABLE_PORT = scan_en
+# one reset register per engine and one for the top's own logic
+export SYNTH_KEEP_CELLS = *u_core_rst*released* *u_engine_rst*released*
 
 # Floorplan
 # top_floorplan.py derives the outline, the macro places and the pin regions.
@@ -60,12 +65,16 @@ export TAPCELL_TCL = $(TOP_FLOW_DIR)/cut_rows.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
+# Wire parasitics: sign-off extracts max RC at slow and min RC at fast with
+# the kit's nominal rules, capacitance times 1.12 and 0.88
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+export RC_CAP_SCALE = slow 1.12 fast 0.88
+export CLOCK_WIRE_LAYERS = Metal4 Metal5
+
 # Scan: swap before the grid, stitch once cells have places
 # Chains 0 to 15 pass through the engines as the RTL wires them.
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_grid.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_legal.tcl
 export SCAN_CHAINS = clk:16-18 fclk:19-19
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
@@ -74,16 +83,19 @@ export SCAN_AVOID_LAST = *_sync.meta*
 # Placement
 # The spine holds the top's own logic at low density, so cells stay near
 # their ports and macro pins.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_legal.tcl
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Timing repair at both corners
-export HOLD_SLACK_MARGIN = 0.08
-export SETUP_SLACK_MARGIN = 0.05
-export TNS_END_PERCENT = 100
+# Repair slew and load with 20% to spare: routed wires read longer than the
+# placement estimate, and sign-off reads them at max RC
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
-# Routing: signals on Metal2 to TopMetal1, TopMetal2 for power only
+# Routing layers, read by the placer's congestion estimate too: signals on
+# Metal2 to TopMetal1, TopMetal2 for power only
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
@@ -91,3 +103,32 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 # through the reorder SRAMs' channel, not at the cells' pins, so the lower
 # layers keep more of their tracks than in the engine.
 export ROUTING_ADJUSTMENTS = Metal2 0.35 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+
+# Clock tree
+# clock_trunk.tcl places the trunk and the split to the engines, moves the
+# top's sinks onto four taps and sets CTS_ARGS for the tree below them.
+export MACRO_CLOCK_PINS = A_CLK
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_SPACING = 150
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export POST_CTS_SDC = $(SDC_FILE)
+
+# Timing repair at both corners
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
+# Global routing
+# Antenna cells beside the engines' pins go in before the first route.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/engine_antennas.tcl
+
+# Detailed routing
+# Fill without decap cells, which break Metal1 rules once added after routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Finishing
+export SKIP_REPORT_METRICS ?= 0

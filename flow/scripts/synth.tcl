@@ -28,6 +28,12 @@ if { [env_var_exists_and_non_empty ABC_CLOCK_PERIOD_IN_PS] } {
   lappend abc_args -D $::env(ABC_CLOCK_PERIOD_IN_PS)
 }
 
+# Keep registers that equal others by design, such as one reset register per
+# engine, which synthesis would otherwise merge into one
+foreach pattern [env_var_or_empty SYNTH_KEEP_CELLS] {
+  setattr -set keep 1 $::env(DESIGN_NAME)/c:$pattern
+}
+
 # Run coarse and fine synthesis, flat
 synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $::env(DESIGN_NAME) -run fine: \
