@@ -5,22 +5,26 @@ SHELL := /bin/bash
 
 BUILD := build
 PYTHON ?= python3
+SIGNOFF_CORES ?= 4
 
 include flow/cfar_engine.mk
 include flow/angle_cfar.mk
+-include flow/checks.mk
 
-.PHONY: help model check-model bench lint early floorplan-check ci signoff views
+.PHONY: help model check-model bench early-engine early-top floorplan-check ci-flow signoff \
+	signoff-engine signoff-top
 
 help:
 	@echo "model            protocol models (Murphi), outside CI"
 	@echo "check-model      reference model self-check"
 	@echo "bench            top-level testbench, every run"
 	@echo "engine-STAGE     engine flow: synth floorplan place cts route final abstract"
-	@echo "top-STAGE        top flow: synth floorplan place"
-	@echo "early            sign-off's early checks on both levels"
-	@echo "floorplan-check  placed design against the floorplan and scan targets"
-	@echo "ci               what CI runs"
-	@echo "signoff          every level from a clean checkout to GDS, then sign-off"
+	@echo "top-STAGE        top flow: synth floorplan place and the later stages"
+	@echo "early-engine     sign-off's early checks on the placed engine"
+	@echo "early-top        sign-off's early checks on the synthesised top"
+	@echo "floorplan-check  placed engine against the floorplan and scan targets"
+	@echo "ci-flow          the flow part of CI"
+	@echo "signoff          every level from a clean checkout to GDS, then sign-off and own checks"
 
 # Protocol models
 model:
@@ -34,12 +38,34 @@ check-model:
 bench:
 	bash tests/run_bench.sh
 
-# Early sign-off checks
-early: engine-place top-synth
-	signoff run signoff/cfar_engine.toml --early $(ENGINE_RESULTS)/3_place.odb
-	signoff run signoff/angle_cfar.toml --early $(TOP_RESULTS)/1_synth.v
+# Early sign-off checks, each into its own folder
+early-engine: engine-place
+	signoff run signoff/cfar_engine.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early/cfar_engine \
+	  --early $(ENGINE_RESULTS)/3_place.odb
 
-# Floorplan and scan targets at placement
+early-top: top-synth
+	signoff run signoff/angle_cfar.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early/angle_cfar \
+	  --early $(TOP_RESULTS)/1_2_yosys.v
+
+# Floorplan and scan targets of the placed engine
 floorplan-check: engine-place
 	$(PYTHON) scripts/check_floorplan.py --level cfar_engine --odb $(ENGINE_RESULTS)/3_place.odb \
 	  --config $(ENGINE_CONFIG)
+
+# CI: the engine through placement, views from the placed engine, the top's synthesis
+ci-flow:
+	$(MAKE) --no-print-directory engine-place
+	$(MAKE) --no-print-directory floorplan-check
+	$(MAKE) --no-print-directory early-engine
+	$(MAKE) --no-print-directory engine-abstract ENGINE_ABSTRACT_SOURCE=3_place
+	$(MAKE) --no-print-directory early-top
+
+# Full sign-off of both levels from a clean checkout
+signoff-engine: engine-final engine-abstract
+	signoff run signoff/cfar_engine.toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-engine top-final
+	signoff run signoff/angle_cfar.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_top
+
+signoff: signoff-top
+	$(MAKE) --no-print-directory checks-all

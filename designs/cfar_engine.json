@@ -47,6 +47,10 @@
       "rtl/res_repeater.sv",
       "rtl/merger.sv",
       "rtl/angle_cfar.sv",
+      "tb/spectrum_memory.sv",
+      "tb/descriptor_source.sv",
+      "tb/target_monitor.sv",
+      "tb/ahb_master.sv",
       "tb/angle_cfar_tb.sv"
     ],
     "inc": [],
@@ -55,7 +59,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers +seed=11",
+      "+test=directed +seed=12",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_fabric +seed=5",
+      "+test=reset_sweep +seed=6 +verilator+rand+reset+2",
+      "+test=late_memory +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
