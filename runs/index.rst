@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Figures are at the slow corner for
+setup and the fast corner for hold, from the flow's own reports unless the
+row says sign-off. Records of the runs are beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 20 10 10 10 8 8 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area and cells
+   * - E1
+     - engine
+     - final, 1200 x 720 um, ``TEST_BINS`` 2
+     - -0.49 (sign-off at max RC: -0.93)
+     - -2.54 (sign-off: -8.56)
+     - +0.016 (sign-off: +0.003)
+     - 0
+     - 0 (router)
+     - 447,678 um2 of cells, 76.2%; 22,911 cells
+   * - E2
+     - engine
+     - detailed placement, ``TEST_BINS`` 1
+     - -0.09
+     - -0.16
+     - not run
+     - not run
+     - not run
+     - 20,206 cells (E1 at placement: 20,744)
+   * - T1
+     - top
+     - detailed placement, own merger stand-in
+     - -1.058
+     - -84.0
+     - -0.161
+     - 48,967
+     - not run
+     - 241,241 um2; 10,192 cells
+   * - T4
+     - top
+     - detailed placement, own merger stand-in
+     - -0.506
+     - -3.58
+     - -0.103
+     - 2,884
+     - not run
+     - 237,505 um2; 9,739 cells
