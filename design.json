@@ -79,7 +79,8 @@
       "+test=reset_core +seed=4",
       "+test=reset_fabric +seed=5",
       "+test=reset_sweep +seed=6 +verilator+rand+reset+2",
-      "+test=late_memory +seed=7"
+      "+test=late_memory +seed=7",
+      "+test=reorder +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

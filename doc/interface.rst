@@ -281,7 +281,8 @@ registers at least once since. While the core is in reset, ``queue_level``,
 ``busy``, ``core_ready``, ``DETECTIONS`` and ``TARGETS`` read 0. Unused bits
 of every register read 0. ``queue_level``, ``busy``, ``DETECTIONS`` and
 ``TARGETS`` are sampled in the core domain and reach the fabric side a few
-cycles late, so a read gives a recent value, not the current one.
+cycles late, so a read gives a recent value, not the current one. The fields
+of one ``STATUS`` read are sampled in the same core cycle.
 
 Moving the registers between clocks
 -----------------------------------

@@ -17,6 +17,11 @@ module angle_cfar_tb;
   localparam int LATE_COUNT = 24;
   localparam int LATE_SKIP = 6;
   localparam int SWEEP_STEPS = 30;
+  localparam int STATUS_OFFSETS = 32;
+  localparam int STATUS_READS = 12;
+  localparam int REORDER_COUNT = 200;
+  localparam int REORDER_SLOTS = 128;
+  localparam int REORDER_QUIET = 3000;
 
   // Register map
   localparam logic [11:0] CTRL = 12'h000;
@@ -824,10 +829,21 @@ module angle_cfar_tb;
     end
   endtask
 
+  // Check the core fields of one STATUS read against each other
+  function automatic void check_status(logic [31:0] status, string what);
+    if (status[8:0] > 256) begin
+      fail($sformatf("%s: STATUS reads %08h, queue_level %0d is more than 256", what, status, status[8:0]));
+    end
+    if (status[8:0] != 0 && !status[STATUS_BUSY]) begin
+      fail($sformatf("%s: STATUS reads %08h, busy 0 with queue_level %0d", what, status, status[8:0]));
+    end
+  endfunction
+
   task automatic wait_core_ready(string what);
     logic [31:0] status;
     for (int attempt = 0; attempt < 200; attempt++) begin
       reg_read(STATUS, status);
+      check_status(status, what);
       if (status[STATUS_CORE_READY]) begin
         return;
       end
@@ -972,6 +988,8 @@ module angle_cfar_tb;
       end
       reg_read(DETECTIONS, detections);
       reg_read(TARGETS, targets);
+      reg_read(STATUS, status);
+      check_status(status, what);
       agreed = detections == 32'(accepted_count) && targets == 32'(records_received)
                && cycle - last_record_cycle > 200;
     end
@@ -1207,6 +1225,110 @@ module angle_cfar_tb;
     end
     expect_register(DETECTIONS, 32'hffff_ffff, 32'(accepted_count), "DETECTIONS after traffic");
     expect_register(TARGETS, 32'hffff_ffff, 32'(records_received), "TARGETS after traffic");
+
+    $display("Registers: STATUS around a lone descriptor, offered %0d cycle offsets after a core reset", STATUS_OFFSETS);
+    status_sweep();
+  endtask
+
+  // A lone descriptor in an idle block is queued for about one cycle before
+  // dispatch. A core reset restarts the status crossing at a fixed point, so
+  // stepping the offer by one cycle after each reset moves it across every
+  // phase of the crossing, and some STATUS snapshot holds it queued.
+  task automatic status_sweep();
+    logic [31:0] status;
+    int queued_reads;
+    queued_reads = 0;
+    for (int offset = 0; offset < STATUS_OFFSETS; offset++) begin
+      core_reset_pulse(4, $urandom_range(8));
+      source.flush();
+      while (desc_ready !== 1'b1) begin
+        @(posedge clk);
+      end
+      repeat (offset) @(posedge clk);
+      #(clk_period * 0.1);
+      offer(pick_spectrum(ROBUST));
+
+      // Read STATUS until the detection has surely been dispatched
+      for (int read = 0; read < STATUS_READS; read++) begin
+        reg_read(STATUS, status);
+        total_register_checks++;
+        check_status(status, $sformatf("lone descriptor at offset %0d", offset));
+        if (status[8:0] != 0) begin
+          queued_reads++;
+        end
+      end
+    end
+    $display("Registers: %0d STATUS reads saw the lone descriptor queued", queued_reads);
+    if (queued_reads == 0) begin
+      fail("no STATUS read saw a lone descriptor queued, so busy went unchecked against queue_level");
+    end
+
+    // Leave the block working after the sweep
+    core_reset_pulse(4, $urandom_range(8));
+    source.flush();
+    wait_core_ready("after the STATUS sweep");
+    settle();
+    for (int i = 0; i < 3; i++) begin
+      offer(pick_spectrum(ROBUST));
+    end
+    drain("after the STATUS sweep");
+  endtask
+
+  // Every reorder slot filled behind a held sink, then sent at full rate so
+  // that the head slot wraps
+  task automatic test_reorder();
+    int set;
+    int requests;
+    int dispatched;
+    longint quiet_since;
+    logic [31:0] status;
+    start(4, 2, $urandom_range(8));
+    quiet_traffic();
+    place_spectra(1);
+    set = pool_set($urandom_range(pool_count - 1));
+    reg_write(CFAR, parameter_values[set]);
+    expect_shadow("reorder setup");
+    settle();
+
+    // Queue more detections than there are slots, with the sink held
+    $display("Reorder: %0d descriptors against a held sink, CFAR %08h", REORDER_COUNT, cfar_register);
+    sink.hold = 1;
+    for (int i = 0; i < REORDER_COUNT; i++) begin
+      offer($urandom_range(spectrum_count - 1));
+    end
+
+    // Wait until the row requests stop
+    requests = request_count;
+    quiet_since = cycle;
+    while (cycle - quiet_since < REORDER_QUIET) begin
+      @(posedge clk);
+      if (request_count != requests) begin
+        requests = request_count;
+        quiet_since = cycle;
+      end
+    end
+    dispatched = request_count / ROWS;
+    reg_read(STATUS, status);
+    total_register_checks++;
+    check_status(status, "reorder buffer full");
+    $display("Reorder: %0d accepted, %0d dispatched, %0d records out, STATUS %08h", accepted_count, dispatched,
+             records_received, status);
+    if (source.backlog() != 0 || accepted_count != REORDER_COUNT) begin
+      fail($sformatf("reorder buffer full: %0d of %0d descriptors accepted, the queue has room for all",
+                     accepted_count, REORDER_COUNT));
+    end
+    if (request_count % ROWS != 0 || dispatched < REORDER_SLOTS || dispatched >= REORDER_COUNT) begin
+      fail($sformatf("reorder buffer full: %0d rows requested, expected the rows of at least %0d and fewer than %0d detections",
+                     request_count, REORDER_SLOTS, REORDER_COUNT));
+    end
+    if (status[8:0] != 9'(accepted_count - dispatched) || !status[STATUS_BUSY]) begin
+      fail($sformatf("reorder buffer full: STATUS reads %08h, expected queue_level %0d and busy 1",
+                     status, accepted_count - dispatched));
+    end
+
+    // Send everything at full rate
+    sink.hold = 0;
+    drain("reorder buffer", 80000);
   endtask
 
   // Directed spectra under every parameter set
@@ -1272,9 +1394,7 @@ module angle_cfar_tb;
         default: begin
           reg_read(STATUS, data);
           total_register_checks++;
-          if (data[8:0] > 256) begin
-            fail($sformatf("STATUS.queue_level reads %0d, more than 256", data[8:0]));
-          end
+          check_status(data, "STATUS in traffic");
         end
       endcase
     end
@@ -1647,6 +1767,10 @@ module angle_cfar_tb;
       "late_memory": begin
         deadline = 2.0e6;
         test_late_memory();
+      end
+      "reorder": begin
+        deadline = 2.0e6;
+        test_reorder();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root="$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)"
 cd "$root"
-build="$root/build/bench"
+build="${BENCH_BUILD:-$root/build/bench}"
 filter="${1:-}"
 threads="${BENCH_THREADS:-2}"
 design="${DESIGN_JSON:-design.json}"
@@ -35,7 +35,7 @@ for file in "${rtl[@]}" "${bench[@]}" "${kit_models[@]}"; do
 done
 
 # Build
-echo "Building $top with Verilator into build/bench (${#rtl[@]} RTL files, ${#bench[@]} bench files)"
+echo "Building $top with Verilator into ${build#$root/} (${#rtl[@]} RTL files, ${#bench[@]} bench files)"
 mkdir -p "$build"
 start=$(date +%s)
 if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -43,7 +43,7 @@ if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -W
         --top-module "$top" -Mdir "$build/obj" -o "$top" \
         "${kit_models[@]}" "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
     grep -E '%Error' "$build/build.log" | head -20 || true
-    echo "build failed, see build/bench/build.log"
+    echo "build failed, see ${build#$root/}/build.log"
     exit 1
 fi
 echo "Built in $(( $(date +%s) - start )) s"
