@@ -1,0 +1,165 @@
+# Sign-off checks of the project's own
+
+CHECKS_OUT ?= build/checks
+CHECKS_CPUS ?=
+CHECKS_PIN = $(if $(CHECKS_CPUS),taskset -c $(CHECKS_CPUS))
+
+# Databases and sign-off output of both levels
+ENGINE_RESULTS ?= build/cfar_engine/results/ihp-sg13g2/cfar_engine/base
+TOP_RESULTS ?= build/angle_cfar/results/ihp-sg13g2/angle_cfar/base
+CHECKS_ENGINE_LOGS ?= build/cfar_engine/logs/ihp-sg13g2/cfar_engine/base
+CHECKS_TOP_LOGS ?= build/angle_cfar/logs/ihp-sg13g2/angle_cfar/base
+CHECKS_ENGINE_SIGNOFF ?= build/signoff/cfar_engine
+CHECKS_TOP_SIGNOFF ?= build/signoff_top
+CHECKS_ENGINE_NETLIST ?= $(CHECKS_ENGINE_SIGNOFF)/layout/final.v
+CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_SIGNOFF)/layout/final.v
+
+# Liberty by corner: cells from the platform, SRAMs from the kit, whose
+# fastest view is at -55 C
+CHECKS_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib
+CHECKS_SRAM_LIB = $(foreach sram,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+  RM_IHPSG13_2P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_$(1).lib)
+CHECKS_LIBERTY_slow_1p08V_125C = $(call CHECKS_CELL_LIB,slow_1p08V_125C) $(call CHECKS_SRAM_LIB,slow_1p08V_125C)
+CHECKS_LIBERTY_fast_1p32V_m40C = $(call CHECKS_CELL_LIB,fast_1p32V_m40C) $(call CHECKS_SRAM_LIB,fast_1p32V_m55C)
+CHECKS_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+CHECKS_MODES = func shift
+
+# One flat session: 1 mode, 2 corner, 3 output folder, 4 engine SPEF if not sign-off's
+define checks_flat_session
+FLAT_MODE=$(1) FLAT_SDC=constraints/angle_cfar_$(1).sdc FLAT_CORNER=$(2) \
+  FLAT_LIBERTY="$(CHECKS_LIBERTY_$(2))" \
+  FLAT_TOP_NETLIST=$(CHECKS_TOP_NETLIST) FLAT_TOP_SPEF=$(CHECKS_TOP_SIGNOFF)/parasitics/$(2).spef \
+  FLAT_ENGINE_NETLIST=$(CHECKS_ENGINE_NETLIST) \
+  FLAT_ENGINE_SPEF=$(or $(4),$(CHECKS_ENGINE_SIGNOFF)/parasitics/$(2).spef) \
+  FLAT_OUT=$(3) FLAT_ROOT=$(CURDIR) $(CHECKS_PIN) timeout 3600 sta -no_splash -exit scripts/flat_timing.tcl
+endef
+
+.PHONY: checks-all checks-flat-timing checks-clocks checks-clocks-arrivals checks-hold-buffers checks-ir \
+  checks-four-state checks-scan checks-bad
+
+# Every check in order, each run even when one before it failed
+CHECKS_TARGETS = checks-flat-timing checks-clocks checks-hold-buffers checks-ir checks-four-state checks-scan
+checks-all:
+	@failed=""; \
+	for target in $(CHECKS_TARGETS); do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-all: FAIL,$$failed"; exit 1; fi; \
+	echo "checks-all: PASS"
+
+# Flat timing in every mode at both corners, one session each
+checks-flat-timing:
+	@mkdir -p $(CHECKS_OUT)/flat_timing
+	@failed=0; \
+	$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),\
+	  echo "flat_timing: $(mode) at $(corner), log $(CHECKS_OUT)/flat_timing/$(mode)_$(corner).log"; \
+	  $(call checks_flat_session,$(mode),$(corner),$(CHECKS_OUT)/flat_timing/$(mode)_$(corner)) \
+	    > $(CHECKS_OUT)/flat_timing/$(mode)_$(corner).log 2>&1 || failed=1; \
+	  grep -e ' ns ' -e 'FAIL' -e 'PASS' -e 'without parasitics' $(CHECKS_OUT)/flat_timing/$(mode)_$(corner).log;)) \
+	exit $$failed
+
+# Clock arrivals per instance and SRAM group at both corners
+checks-clocks-arrivals:
+	@mkdir -p $(CHECKS_OUT)/clocks
+	@$(foreach corner,$(CHECKS_CORNERS),\
+	  echo "flat_timing: clock arrivals at $(corner), log $(CHECKS_OUT)/clocks/$(corner).log"; \
+	  FLAT_ARRIVALS=$(CHECKS_OUT)/clocks/$(corner).tsv \
+	    $(call checks_flat_session,func,$(corner),$(CHECKS_OUT)/clocks/$(corner)) \
+	    > $(CHECKS_OUT)/clocks/$(corner).log 2>&1 || { tail -n 3 $(CHECKS_OUT)/clocks/$(corner).log; exit 1; }; \
+	  tail -n 1 $(CHECKS_OUT)/clocks/$(corner).log;)
+
+checks-clocks: checks-clocks-arrivals
+	python3 scripts/flat_clock_report.py --limit-corner slow_1p08V_125C \
+	  $(foreach corner,$(CHECKS_CORNERS),--arrivals $(corner)=$(CHECKS_OUT)/clocks/$(corner).tsv) \
+	  --table $(CHECKS_OUT)/clocks/clock_report.rst
+
+# Hold buffers in standard-cell area
+checks-hold-buffers:
+	$(CHECKS_PIN) openroad -python -no_splash -exit scripts/hold_buffers.py \
+	  --engine $(ENGINE_RESULTS)/6_final.odb --engine-logs $(CHECKS_ENGINE_LOGS) \
+	  --top $(TOP_RESULTS)/6_final.odb --top-logs $(CHECKS_TOP_LOGS)
+
+# Static IR drop of both levels, per rail
+checks-ir:
+	python3 scripts/ir_sum.py --engine $(CHECKS_ENGINE_SIGNOFF)/report.json --top $(CHECKS_TOP_SIGNOFF)/report.json
+
+# Four-state simulation after reset
+checks-four-state:
+	$(CHECKS_PIN) bash scripts/four_state_sim.sh $(abspath $(CHECKS_OUT))/four_state
+
+# Scan shift through every chain of both final netlists
+checks-scan:
+	$(CHECKS_PIN) bash scripts/scan_shift.sh $(CHECKS_OUT)/scan/cfar_engine $(ENGINE_RESULTS)/6_final.v
+	$(CHECKS_PIN) bash scripts/scan_shift.sh $(CHECKS_OUT)/scan/angle_cfar $(ENGINE_RESULTS)/6_final.v \
+	  $(TOP_RESULTS)/6_final.v
+
+# Bad inputs, on which each check must fail
+CHECKS_BAD = $(CHECKS_OUT)/bad
+.PHONY: checks-bad-flat-timing checks-bad-clocks checks-bad-hold-buffers checks-bad-ir checks-bad-four-state \
+  checks-bad-scan
+checks-bad: checks-bad-flat-timing checks-bad-clocks checks-bad-hold-buffers checks-bad-ir checks-bad-four-state \
+  checks-bad-scan
+
+# Engine parasitics cut after the first 1,000 nets
+checks-bad-flat-timing:
+	@mkdir -p $(CHECKS_BAD)
+	awk '/^\*D_NET/ { nets++ } nets <= 1000' $(CHECKS_ENGINE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  > $(CHECKS_BAD)/engine_cut.spef
+	$(call checks_flat_session,func,slow_1p08V_125C,$(CHECKS_BAD)/flat_timing,$(CHECKS_BAD)/engine_cut.spef) \
+	  > $(CHECKS_BAD)/flat_timing.log 2>&1; test $$? -ne 0
+	grep -e 'FAIL' -e 'without parasitics' $(CHECKS_BAD)/flat_timing.log
+	grep -q 'without parasitics, over' $(CHECKS_BAD)/flat_timing.log
+	@echo "checks-bad-flat-timing: failed as it must"
+
+# One top register clocked 1 ns later at the slow corner
+checks-bad-clocks:
+	@mkdir -p $(CHECKS_BAD)
+	test -f $(CHECKS_OUT)/clocks/slow_1p08V_125C.tsv || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-clocks-arrivals
+	awk 'BEGIN { FS = OFS = "\t" } $$1 == "sink" && $$2 !~ /^u_engine/ && !moved { $$4 += 1; $$5 += 1; moved = 1 } 1' \
+	  $(CHECKS_OUT)/clocks/slow_1p08V_125C.tsv > $(CHECKS_BAD)/slow_moved.tsv
+	python3 scripts/flat_clock_report.py --limit-corner slow --arrivals slow=$(CHECKS_BAD)/slow_moved.tsv \
+	  --table $(CHECKS_BAD)/clock_report.rst > $(CHECKS_BAD)/clocks.log; test $$? -ne 0
+	grep 'MISSED\|FAIL' $(CHECKS_BAD)/clocks.log
+	@echo "checks-bad-clocks: failed as it must"
+
+# The engine's placed database, before any hold repair, against its logs
+checks-bad-hold-buffers:
+	@mkdir -p $(CHECKS_BAD)
+	$(CHECKS_PIN) openroad -python -no_splash -exit scripts/hold_buffers.py \
+	  --engine $(ENGINE_RESULTS)/3_place.odb --engine-logs $(CHECKS_ENGINE_LOGS) \
+	  --top $(ENGINE_RESULTS)/6_final.odb --top-logs $(CHECKS_ENGINE_LOGS) > $(CHECKS_BAD)/hold_buffers.log; test $$? -ne 0
+	grep 'FAIL' $(CHECKS_BAD)/hold_buffers.log
+	@echo "checks-bad-hold-buffers: failed as it must"
+
+# Sign-off reports with one rail over its share, and with no ir check
+checks-bad-ir:
+	@mkdir -p $(CHECKS_BAD)
+	echo '{"checks": {"ir": {"items": [{"name": "drop/VDD", "text": "1.7 % (at most 1.5), 20.4 mV"}, {"name": "drop/VSS", "text": "0.4 % (at most 1.5), 4.8 mV"}]}}}' \
+	  > $(CHECKS_BAD)/ir_over.json
+	echo '{"checks": {}}' > $(CHECKS_BAD)/ir_none.json
+	python3 scripts/ir_sum.py --engine $(CHECKS_BAD)/ir_over.json --top $(CHECKS_BAD)/ir_over.json; test $$? -ne 0
+	python3 scripts/ir_sum.py --engine $(CHECKS_BAD)/ir_over.json --top $(CHECKS_BAD)/ir_none.json; test $$? -ne 0
+	@echo "checks-bad-ir: failed as it must"
+
+# RTL copy whose gth_rd_credit register has lost its reset
+checks-bad-four-state:
+	rm -rf $(CHECKS_BAD)/four_state_rtl
+	mkdir -p $(CHECKS_BAD)/four_state_rtl
+	cp -r rtl designs design.json $(CHECKS_BAD)/four_state_rtl/
+	sed -i "/gth_rd_credit <= 1'b0;/d" $(CHECKS_BAD)/four_state_rtl/rtl/gather.sv
+	! cmp -s rtl/gather.sv $(CHECKS_BAD)/four_state_rtl/rtl/gather.sv
+	FOUR_STATE_RTL_ROOT=$(abspath $(CHECKS_BAD))/four_state_rtl FOUR_STATE_CYCLES=100 \
+	  bash scripts/four_state_sim.sh $(abspath $(CHECKS_BAD))/four_state; test $$? -ne 0
+	@echo "checks-bad-four-state: failed as it must"
+
+# Engine netlist copy with one scan flop's SCD tied low, halfway along the flops
+checks-bad-scan:
+	@mkdir -p $(CHECKS_BAD)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  hits = list(re.finditer(r"\.SCD\([^()]*\)", text)); hit = hits[len(hits) // 2]; \
+	  print("tying", hit.group(0), "low"); \
+	  open(sys.argv[2], "w").write(text[:hit.start()] + ".SCD(1\x27b0)" + text[hit.end():])' \
+	  $(ENGINE_RESULTS)/6_final.v $(CHECKS_BAD)/cfar_engine_broken.v
+	bash scripts/scan_shift.sh $(CHECKS_BAD)/scan $(CHECKS_BAD)/cfar_engine_broken.v; test $$? -ne 0
+	@echo "checks-bad-scan: failed as it must"
