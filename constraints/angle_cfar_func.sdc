@@ -21,6 +21,12 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(SDC_SCAN_ENABLE_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Flow only: scan_en itself gets no setup check. Every sign-off mode holds
+    # it constant, and the tester changes it with cycles to spare, while at
+    # this period its 4,000 enable pins in the engines would take repair
+    # effort away from real paths.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drivers and loads

@@ -25,12 +25,14 @@ ENGINE_ORFS = $(if $(ENGINE_CPUS),taskset -c $(ENGINE_CPUS)) $(MAKE) --no-print-
 ENGINE_HOOKS = flow/scripts
 
 # Inputs of each stage, beside the stage before it
-ENGINE_SYNTH_INPUTS = $(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_HOOKS)/synth.tcl
+ENGINE_SYNTH_INPUTS = $(ENGINE_RTL) $(ENGINE_SDC) $(addprefix $(ENGINE_HOOKS)/,synth.tcl set_rc.tcl)
 ENGINE_FLOORPLAN_INPUTS = $(ENGINE_SDC) flow/floorplan/engine_floorplan.py \
   flow/cfar_engine/pdn.tcl $(addprefix $(ENGINE_HOOKS)/,make_tracks.tcl fastroute.tcl cut_rows.tcl \
   floorplan_generate.tcl scan_replace.tcl check_grid.tcl check_macros.tcl)
-ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_HOOKS)/,post_global_place.tcl scan_stitch.tcl check_legal.tcl)
-ENGINE_CTS_INPUTS = $(ENGINE_HOOKS)/post_cts.tcl
+ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_HOOKS)/,post_global_place.tcl scan_stitch.tcl \
+  buffer_macro_pins.tcl check_legal.tcl)
+ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_HOOKS)/,pre_cts.tcl clone_clock_gates.tcl post_cts.tcl \
+  hang_macro_clocks.tcl split_clock_fanout.tcl)
 ENGINE_ROUTE_INPUTS =
 ENGINE_FINAL_INPUTS =
 ENGINE_ABSTRACT_INPUTS = $(ENGINE_HOOKS)/write_views.tcl
@@ -107,3 +109,20 @@ engine-check-floorplan: engine-place
 
 .PHONY: ENGINE_FORCE
 ENGINE_FORCE:
+
+# Clock figures of the routed engine at the slow and fast corners, against
+# the partition's latency budget: 1.2 ns from clk to every register and SRAM
+# clock pin at the slow corner, spread at most 0.25 ns
+ENGINE_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+ENGINE_CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+ENGINE_CLOCK_LIBS_slow = $(ENGINE_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib,$(ENGINE_SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib,$(ENGINE_SRAM_LIBS)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+ENGINE_CLOCK_LIBS_fast = $(ENGINE_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib,$(ENGINE_SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib,$(ENGINE_SRAM_LIBS)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+.PHONY: engine-clock-report
+engine-clock-report: engine-final
+	$(PYTHON) scripts/clock_report.py --odb $(ENGINE_RESULTS)/6_final.odb --sdc $(ENGINE_SDC) \
+	  --var ENGINE_MODE=func --source clk --clock clk \
+	  --corner slow=$(ENGINE_CLOCK_LIBS_slow) --corner fast=$(ENGINE_CLOCK_LIBS_fast) \
+	  --rcx-rules $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules --rc-scale slow=1.12 --rc-scale fast=0.88 \
+	  --group spectrum=u_spec*.u_mem --group sums=u_hsum.u_mem \
+	  --max-latency 1.2 --max-spread 0.25 --out $(ENGINE_WORK)/clock_report

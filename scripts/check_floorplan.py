@@ -32,6 +32,19 @@ LEVELS = {
 }
 
 
+# Levels that keep their rules beside their flow settings
+RULES_FILE = "flow/{level}/floorplan_rules.json"
+
+
+def level_rules(level):
+    if level in LEVELS:
+        return LEVELS[level]
+    import json
+    import os
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    return json.load(open(os.path.join(root, RULES_FILE.format(level=level))))[level]
+
+
 class Checks:
     def __init__(self):
         self.failed = 0
@@ -84,6 +97,12 @@ def check_utilization(checks, block, rules):
         checks.report("utilization", False, "no rows")
         return
     value = 100.0 * cell_area / row_area
+    if "utilization_max_pct" in rules:
+        checks.report("utilization", value <= rules["utilization_max_pct"],
+                      "%.1f%% (%.0f um2 of cells over %.0f um2 of rows), at most %.0f%%"
+                      % (value, um(block, um(block, cell_area)), um(block, um(block, row_area)),
+                         rules["utilization_max_pct"]))
+        return
     target = rules["utilization_pct"]
     tolerance = rules["utilization_tolerance_pct"]
     checks.report("utilization", abs(value - target) <= tolerance,
@@ -139,11 +158,79 @@ def check_macros(checks, block, rules):
             facing = "east" if pin_x > 0 else "west"
         toward_core = pin_x * (core_x - center_x) + pin_y * (core_y - center_y) > 0
         wanted = rules["macro_facing"].get(master.getName())
+        named = [side for pattern, side in rules["macro_facing"].items() if re.search(pattern, inst.getName())]
+        if named:
+            # A macro whose pins face a shared channel may face away from the core's centre
+            wanted = named[0]
+            toward_core = True
         ok = toward_core and (wanted is None or wanted == facing) and inst.getPlacementStatus() in ("FIRM", "LOCKED")
         checks.report("macro", ok, "%s %s at (%.1f, %.1f) %s, signal pins face %s%s, status %s"
                       % (inst.getName(), master.getName(), um(block, box.xMin()), um(block, box.yMin()),
                          inst.getOrient(), facing, "" if wanted is None else " (want %s)" % wanted,
                          inst.getPlacementStatus()))
+
+
+def check_arrangement(checks, block, rules):
+    """Outline, macro orientation and halves, the engine stack and the spine."""
+    die = block.getDieArea()
+    width, height = um(block, die.dx()), um(block, die.dy())
+    low_w, high_w = rules["outline_um"]["width"]
+    low_h, high_h = rules["outline_um"]["height"]
+    checks.report("outline", low_w <= width <= high_w and low_h <= height <= high_h,
+                  "%.1f x %.1f um, wanted %g-%g x %g-%g" % (width, height, low_w, high_w, low_h, high_h))
+
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    core = block.getCoreArea()
+    middle_y = (core.yMin() + core.yMax()) / 2
+    for pattern, orient in rules["macro_orientation"].items():
+        found = [inst for inst in macros if re.search(pattern, inst.getName())]
+        wrong = ["%s %s" % (inst.getName(), inst.getOrient()) for inst in found if inst.getOrient() != orient]
+        checks.report("orientation", len(found) == 1 and not wrong, "%s: %d found, want %s%s"
+                      % (pattern, len(found), orient, "; " + ", ".join(wrong) if wrong else ""))
+    for pattern, half in rules.get("macro_half", {}).items():
+        found = [inst for inst in macros if re.search(pattern, inst.getName())]
+        centre = [(inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 for inst in found]
+        ok = len(found) == 1 and (centre[0] < middle_y) == (half == "south")
+        checks.report("macro half", ok, "%s in the %s half" % (pattern, half))
+
+    stack = rules["engine_stack"]
+    engines = []
+    for pattern in stack["instances"]:
+        engines += [inst for inst in macros if re.search(pattern, inst.getName())]
+    boxes = [inst.getBBox() for inst in engines]
+    ordered = all(boxes[i].yMax() <= boxes[i + 1].yMin() for i in range(len(boxes) - 1))
+    channels = [um(block, boxes[i + 1].yMin() - boxes[i].yMax()) for i in range(len(boxes) - 1)]
+    aligned = len(set(box.xMin() for box in boxes)) == 1
+    checks.report("engine stack", len(engines) == len(stack["instances"]) and ordered and aligned
+                  and all(c <= stack["channel_max_um"] for c in channels),
+                  "%d engines south to north, one column, channels %s um (at most %g)"
+                  % (len(engines), " ".join("%.2f" % c for c in channels), stack["channel_max_um"]))
+
+    west = min(inst.getBBox().xMin() for inst in macros if fnmatch.fnmatchcase(inst.getName(), rules["cells_west_of"]))
+    stray = [inst.getName() for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.isPlaced() and inst.getBBox().xMax() > west]
+    checks.report("spine", not stray, "%s" % ("; ".join(stray[:5]) if stray else
+                  "every cell west of the engines, x < %.1f um" % um(block, west)))
+
+
+def check_port_places(checks, block, rules):
+    """Ports in one half of their edge, or near a corner."""
+    die = block.getDieArea()
+    wrong = []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        box = bterm.getBBox()
+        x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+        for pattern, half in rules.get("port_half", {}).items():
+            if fnmatch.fnmatchcase(name, pattern) and (y < (die.yMin() + die.yMax()) / 2) != (half == "south"):
+                wrong.append("%s not in the %s half" % (name, half))
+        for pattern, (corner, reach) in rules.get("port_corner", {}).items():
+            corner_x = die.xMin() if "west" in corner else die.xMax()
+            corner_y = die.yMin() if "south" in corner else die.yMax()
+            if fnmatch.fnmatchcase(name, pattern) and um(block, abs(x - corner_x) + abs(y - corner_y)) > reach:
+                wrong.append("%s %.0f um from the %s corner" % (name, um(block, abs(x - corner_x) + abs(y - corner_y)), corner))
+    checks.report("port places", not wrong, "; ".join(wrong[:8]) if wrong else
+                  "halves %s, corners %s" % (sorted(rules.get("port_half", {})), sorted(rules.get("port_corner", {}))))
 
 
 def check_ports(checks, block, rules):
@@ -227,6 +314,10 @@ def trace_forward(net, data_pin, out_port_prefix, depth=0):
         if mterm == data_pin:
             found.append(("flop", inst))
             continue
+        if inst.getMaster().isBlock():
+            if re.fullmatch(r"scan_in\[\d+\]", mterm):
+                found.append(("macro", iterm))
+            continue
         inputs = [t for t in inst.getITerms() if t.isInputSignal() and t.getNet() is not None]
         outputs = [t for t in inst.getITerms() if t.isOutputSignal() and t.getNet() is not None]
         if len(inputs) == 1 and len(outputs) == 1 and depth < 32:
@@ -273,12 +364,28 @@ def check_scan(checks, block, rules):
         net = start.getNet()
         length = 0
         problem = None
+        passed = []
+        last = None
         while True:
             reached = trace_forward(net, data_pin, rules["scan_out"])
             if len(reached) != 1:
                 problem = "%d scan loads after %d flops" % (len(reached), length)
                 break
             kind, item = reached[0]
+            if kind == "macro":
+                # Pass through a hardened block from its scan input k to its scan output k
+                inst, pin = item.getInst(), item.getMTerm().getName()
+                through = re.fullmatch(re.escape(rules["scan_in"]) + r"\[(\d+)\]", pin)
+                wanted = rules.get("scan_through_macros", {}).get(inst.getName(), [])
+                if through is None or int(through.group(1)) >= len(wanted) or wanted[int(through.group(1))] != chain:
+                    problem = "reaches %s/%s, which the rules don't give chain %d" % (inst.getName(), pin, chain)
+                    break
+                passed.append(inst.getName())
+                net = inst.findITerm("%s[%s]" % (rules["scan_out"], through.group(1))).getNet()
+                if net is None:
+                    problem = "%s/%s[%s] is open" % (inst.getName(), rules["scan_out"], through.group(1))
+                    break
+                continue
             if kind == "port":
                 if item.getName() != "%s[%d]" % (rules["scan_out"], chain):
                     problem = "ends on %s" % item.getName()
@@ -287,14 +394,18 @@ def check_scan(checks, block, rules):
                 problem = "%s is on two chains or in a loop" % item.getName()
                 break
             seen.add(item.getName())
+            last = item.getName()
             length += 1
             q = item.findITerm(rules["scan_output_pin"])
             if q.getNet() is None:
                 problem = "%s has an open output" % item.getName()
                 break
             net = q.getNet()
-        checks.report("scan chain", problem is None, "%s[%d] to %s[%d]: %d flops%s" % (
-            rules["scan_in"], chain, rules["scan_out"], chain, length, "" if problem is None else ", " + problem))
+        if problem is None and last and fnmatch.fnmatchcase(last, rules.get("scan_avoid_last", "")):
+            problem = "ends on %s" % last
+        checks.report("scan chain", problem is None, "%s[%d] to %s[%d]: %d flops%s%s" % (
+            rules["scan_in"], chain, rules["scan_out"], chain, length,
+            " through " + " ".join(passed) if passed else "", "" if problem is None else ", " + problem))
     left = len(flops) - len(seen)
     checks.report("scan cover", left == 0, "%d of %d scan flops on the chains" % (len(seen), len(flops)))
 
@@ -303,12 +414,12 @@ def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
         epilog="Run it in OpenROAD's Python: openroad -python -exit scripts/check_floorplan.py ...")
-    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
+    parser.add_argument("--level", required=True, help="cfar_engine, or a level with %s" % RULES_FILE)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
     args = parser.parse_args()
 
-    rules = LEVELS[args.level]
+    rules = level_rules(args.level)
     settings = read_config(args.config)
     for key in ("MAX_ROUTING_LAYER", "MACRO_PLACE_HALO", "SCAN_CHAINS"):
         if key not in settings:
@@ -316,6 +427,12 @@ def main():
             return 2
     chains = sum(int(last) - int(first) + 1
                  for first, last in re.findall(r":(\d+)-(\d+)", settings["SCAN_CHAINS"]))
+    chains += sum(len(through) for through in rules.get("scan_through_macros", {}).values())
+    for clock, numbers in rules.get("scan_chain_clocks", {}).items():
+        if "%s:%d-%d" % (clock, min(numbers), max(numbers)) not in settings["SCAN_CHAINS"].split():
+            print("check_floorplan: SCAN_CHAINS %s gives %s no chains %d-%d"
+                  % (settings["SCAN_CHAINS"], clock, min(numbers), max(numbers)))
+            return 1
     if chains != rules["scan_chains"]:
         print("check_floorplan: SCAN_CHAINS gives %d chains, the level's rule %d" % (chains, rules["scan_chains"]))
         return 1
@@ -332,6 +449,9 @@ def main():
     check_utilization(checks, block, rules)
     check_keepouts(checks, block, halo)
     check_macros(checks, block, rules)
+    if "engine_stack" in rules:
+        check_arrangement(checks, block, rules)
+        check_port_places(checks, block, rules)
     check_ports(checks, block, rules)
     check_layers(checks, block, db.getTech(), rules, settings)
     check_scan(checks, block, rules)

@@ -21,9 +21,12 @@ def shapes_on_layer(block, layer):
                     found.append((net.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
         wire = net.getWire()
         if wire:
-            for box in wire.getGeometry(False):
-                if box.getTechLayer() == layer:
-                    found.append((net.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            # Signal routing ends at TopMetal1, so a routed wire here is an error in itself
+            decoder = odb.dbWireDecoder()
+            decoder.begin(wire)
+            while decoder.next() != odb.dbWireDecoder.END_DECODE:
+                if decoder.getLayer() == layer:
+                    sys.exit(f"check_tm2_spacing: FAIL, signal net {net.getName()} is routed on {layer.getName()}")
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():

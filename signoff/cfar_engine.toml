@@ -43,3 +43,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after synthesis and stitched by location after global placement"
+
+# The reset bypass of test mode sits at the top, behind each engine's reset
+# register, so the engine's own test_mode port is declared but not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top's reset bypass uses test_mode; the engine keeps the port so that its LEF and RTL agree"

@@ -88,6 +88,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_legal.tcl
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The detailed placement optimizer leaves overlaps and off-site cells in the
+# row segments beside the reorder SRAMs (DPL-0033), so only legalization runs.
+export ENABLE_DPO = 0
 
 # Repair slew and load with 20% to spare: routed wires read longer than the
 # placement estimate, and sign-off reads them at max RC
@@ -104,6 +107,14 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 # layers keep more of their tracks than in the engine.
 export ROUTING_ADJUSTMENTS = Metal2 0.35 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 
+# Timing repair at both corners, from placement on
+# Placement repairs setup as well, because repair_design alone leaves the
+# high-fanout reset and scan enable nets on long strings of small buffers.
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_place.tcl
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
 # Clock tree
 # clock_trunk.tcl places the trunk and the split to the engines, moves the
 # top's sinks onto four taps and sets CTS_ARGS for the tree below them.
@@ -113,18 +124,22 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_SPACING = 150
+# Engine clock drivers sit in the strip east of the reorder SRAMs
+export CLOCK_ENGINE_DRIVER_INSET = 30
+# Delay stages that bring the top's sinks to the engines' register arrival
+export CLOCK_DELAY_BUFFER = sg13g2_buf_4
+export CLOCK_BALANCE_TOLERANCE = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
 
-# Timing repair at both corners
-export HOLD_SLACK_MARGIN = 0.08
-export SETUP_SLACK_MARGIN = 0.05
-export TNS_END_PERCENT = 100
-
 # Global routing
 # Antenna cells beside the engines' pins go in before the first route.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/engine_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+# The only congestion is vertical, at the south end of the reorder SRAMs,
+# where Metal2 and Metal4 are blocked over the SRAMs. The router gets more
+# of the low layers there than the placer's estimate assumed.
+export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
 
 # Detailed routing
 # Fill without decap cells, which break Metal1 rules once added after routing

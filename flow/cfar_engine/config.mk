@@ -31,6 +31,14 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Wire parasitics: sign-off extracts max RC at slow and min RC at fast with
+# the kit's nominal rules, capacitance times 1.12 and 0.88
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+export RC_CAP_SCALE = slow 1.12 fast 0.88
+
+# Clock nets are routed on Metal4 and Metal5, and estimated there
+export CLOCK_WIRE_LAYERS = Metal4 Metal5
+
 # Synthesis
 export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
 export ABC_AREA = 1
@@ -41,9 +49,17 @@ export CLOCK_GATE_TEST_PIN = SCE
 export CLOCK_GATE_MIN_FLOPS = 8
 export SCAN_ENABLE_PORT = scan_en
 
-# Floorplan: the engine box of the architecture
-export DIE_AREA = 0 0 1200 720
-export CORE_AREA = 10.08 7.56 1190.4 710.64
+# Floorplan: 52% utilization, standard-cell area over the rows, which are
+# the core less the macros and their keep-outs.
+#   cells at placement           about 377,800 um2, so 726,600 um2 of rows
+#   core 1270.08 x 763.56 um     2,645 sites by 202 rows, 969,800 um2
+#   u_hsum with its 20 um halo   722.8 x 160 um (the row above it is lost too)
+#   u_spec0, u_spec1 and halos   893.6 x 142 um
+#   rows                         727,300 um2, so 52.0%
+# The die is a whole number of sites and rows wide and tall, with two rows
+# and 21 sites of margin, so that the top can place it on its own grid.
+export DIE_AREA = 0 0 1290.24 778.68
+export CORE_AREA = 10.08 7.56 1280.16 771.12
 export MACRO_PLACE_HALO = 20 20
 export MACRO_KEEPOUT = $(MACRO_PLACE_HALO)
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_generate.tcl
@@ -78,19 +94,52 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree: the Liberty fanout limit of 8 binds the tree as well
+# Buffer every switching SRAM pin just outside its keep-out
+export MACRO_INPUT_BUFFER = sg13g2_buf_4
+export MACRO_OUTPUT_BUFFER = sg13g2_buf_4
+export MACRO_CLOCK_PINS = A_CLK B_CLK
+
+# Repair slew and load with 20% to spare: routed wires read longer than the
+# placement estimate, and sign-off reads them at max RC
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Clock tree: the Liberty fanout limit of 8 binds the tree as well. Gates
+# that clock more than 40 registers are cloned by location first, so that no
+# gated branch needs three buffer levels and pads every other branch to its
+# depth. The SRAM clock pins leave the clock net before the tree is built and
+# join leaves of the register tree after it, so that no macro tree of their
+# own clocks them apart from the registers. The gates form the tree builder's
+# macro tree; clustering them by eight within 300 um takes one level off it.
+# Buffers every 300 um of the clock's Metal4 and Metal5 wires keep the slew
+# low with fewer stages than at 100 um.
+export CLOCK_GATE_MAX_SINKS = 40
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 300
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -macro_clustering_size 8 -macro_clustering_max_diameter 300
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
 
-# Timing repair
-export HOLD_SLACK_MARGIN = 0.08
-export SETUP_SLACK_MARGIN = 0.05
+# Timing repair: the slow corner's estimate follows sign-off's max RC, so
+# 0.1 ns of setup margin covers the step from estimate to extraction. With
+# 0.08 ns of hold margin an SRAM address input missed by 8 ps at sign-off.
+export HOLD_SLACK_MARGIN = 0.12
+export SETUP_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
-# Routing: fill without decap cells, which break Metal1 rules once added after routing
+# Routing: no second repair at global route. Its estimate reads about 0.7 ns
+# worse than sign-off's extraction (-0.35 against +0.36 ns), so it only adds
+# buffers, and the incremental route after them stopped on GRT-0116 although
+# a full route of the same netlist has no overflow. The repair after the tree
+# carries the margins instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Fill without decap cells, which break Metal1 rules once added after routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Views for the top

@@ -1,5 +1,11 @@
 # Timing repair after the clock tree
 
+# Hang the macro clock pins on the register tree
+if { [env_var_exists_and_non_empty MACRO_CLOCK_PINS] } {
+  source $::env(FLOW_SCRIPTS)/hang_macro_clocks.tcl
+}
+source $::env(FLOW_SCRIPTS)/split_clock_fanout.tcl
+
 # Read the constraints again, now that port budgets can follow the tree.
 # Drop the port delays first, or the old ones, counted from the ideal edge,
 # would stay beside the new ones and ask for hold buffers at every input.
@@ -11,6 +17,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Repair fanout, slew and load first: cloned clock gates share their
+# enable and test-enable nets, which then drive more than eight pins
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

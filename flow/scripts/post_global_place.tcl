@@ -1,6 +1,10 @@
 # Scan stitch and checks after global placement
 
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+if { [env_var_exists_and_non_empty MACRO_INPUT_BUFFER]
+     || [env_var_exists_and_non_empty MACRO_OUTPUT_BUFFER] } {
+  source $::env(FLOW_SCRIPTS)/buffer_macro_pins.tcl
+}
 estimate_parasitics -placement
 
 # Stop on unconstrained endpoints, unclocked registers, loops and the like

@@ -1,0 +1,295 @@
+# Clock arrival balance of the top's sinks
+
+# The top's registers and SRAMs must arrive with the engines' registers:
+# the engine clock pin plus the engine's own insertion delay, which its
+# Liberty view gives as the shortest and longest clock tree path. Delay is
+# added as buffer stages, which track the engine's buffered tree across
+# corners better than delay cells do.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set delay_cell $::env(CLOCK_DELAY_BUFFER)
+set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+
+# Read the engine's insertion delay from its slow view
+set engine_lib [lsearch -inline $::env(SLOW_LIB_FILES) *cfar_engine*]
+set stream [open $engine_lib]
+set text [read $stream]
+close $stream
+set paths {}
+foreach kind {min_clock_tree_path max_clock_tree_path} {
+  set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)"
+  if { ![regexp $pattern $text -> value] } {
+    error "clock_balance: no $kind in $engine_lib"
+  }
+  lappend paths $value
+}
+set engine_internal [expr { ([lindex $paths 0] + [lindex $paths 1]) / 2.0 }]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Free the trunk for the edits below; it is held again at the end
+foreach inst [$block getInsts] {
+  if { [string match clock_* [$inst getName]] } {
+    $inst setDoNotTouch 0
+  }
+}
+
+proc ::late_arrival { pin } {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Find the engines' clock pin arrival and the target for every top sink
+set engine_arrivals {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "cfar_engine" } {
+    lappend engine_arrivals [::late_arrival [$inst getName]/clk]
+  }
+}
+set engine_pin [expr { [tcl::mathop::+ {*}$engine_arrivals] / [llength $engine_arrivals] }]
+set target [expr { $engine_pin + $engine_internal }]
+puts [format "clock_balance: engine pins %s ns, spread %.3f ns, engine tree %.3f to %.3f ns, target %.3f ns" \
+  [join [lmap value $engine_arrivals { format %.3f $value }] " "] \
+  [expr { [tcl::mathfunc::max {*}$engine_arrivals] - [tcl::mathfunc::min {*}$engine_arrivals] }] \
+  {*}$paths $target]
+
+# Leaf nets of the top's core domain with their sinks
+proc ::clock_leaves { } {
+  set block [ord::get_db_block]
+  set leaves {}
+  set seen {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] getName] eq "cfar_engine" } {
+      continue
+    }
+    dict set seen [get_full_name $pin] 1
+    dict lappend leaves [[$iterm getNet] getName] [get_full_name $pin]
+  }
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm A_CLK]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![dict exists $seen "[$inst getName]/A_CLK"] } {
+      dict lappend leaves [[$iterm getNet] getName] "[$inst getName]/A_CLK"
+    }
+  }
+  return $leaves
+}
+
+proc ::leaf_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [::late_arrival $pin] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# Follow a leaf net back through buffers and clock gates to its tap root
+proc ::leaf_root { net_name } {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    if { [regexp {^clock_top[0-3]$} [$net getName]] } {
+      return [$net getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if { $input eq "NULL" } {
+      set input [$inst findITerm A]
+    }
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc ::net_driver_location { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      lassign [[$iterm getInst] getLocation] x y
+      return [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    }
+  }
+  error "clock_balance: [$net getName] has no driver"
+}
+
+set leaf_roots {}
+dict for {net pins} [::clock_leaves] {
+  dict set leaf_roots $net [::leaf_root $net]
+}
+
+# Delay each tap's root until its latest leaf reaches the target, and
+# measure what one stage adds
+set ::target $target
+set ::tolerance $tolerance
+set ::delay_cell $delay_cell
+set stage_total 0.0
+set stage_count 0
+for { set index 0 } { $index < 4 } { incr index } {
+  set root clock_top$index
+  set first ""
+  for { set stage 0 } { $stage < 40 } { incr stage } {
+    set latest -1.0
+    dict for {net pins} [::clock_leaves] {
+      if { [dict exists $leaf_roots $net] && [dict get $leaf_roots $net] eq $root } {
+        set latest [expr { max($latest, [::leaf_arrival $pins]) }]
+      }
+    }
+    if { $first eq "" } {
+      set first $latest
+    }
+    if { $latest < 0 || $latest + $tolerance / 3.0 >= $target } {
+      break
+    }
+    insert_buffer -buffer_cell $delay_cell -net $root \
+      -location [::net_driver_location [$block findNet $root]] -buffer_name clock_top${index}_delay
+    estimate_parasitics -placement
+  }
+  puts [format "clock_balance: tap %d, %d delay stages, latest leaf %.3f ns" $index $stage $latest]
+  if { $stage > 0 } {
+    set stage_total [expr { $stage_total + $latest - $first }]
+    incr stage_count $stage
+  }
+}
+set ::stage_delay [expr { $stage_count ? $stage_total / $stage_count : 0.12 }]
+puts [format "clock_balance: one %s stage adds %.3f ns" $delay_cell $::stage_delay]
+
+# Loads of a clock net: nets below it through buffers and clock gates, and
+# the sink pins on it
+proc ::clock_loads { net } {
+  set children {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set gated [$inst findITerm GCLK]
+    set buffered [$inst findITerm X]
+    if { $pin eq "CLK" && $gated ne "NULL" && [$gated getNet] ne "NULL" } {
+      lappend children [$gated getNet]
+    } elseif { $pin eq "A" && $buffered ne "NULL" && [$buffered getNet] ne "NULL" } {
+      lappend children [$buffered getNet]
+    } else {
+      lappend sinks "[$inst getName]/$pin"
+    }
+  }
+  return [list $children $sinks]
+}
+
+# Earliest and latest sink below a clock net
+proc ::clock_window { net } {
+  if { [dict exists $::clock_windows [$net getName]] } {
+    return [dict get $::clock_windows [$net getName]]
+  }
+  lassign [::clock_loads $net] children sinks
+  set low 1e9
+  set high -1e9
+  foreach sink $sinks {
+    set arrival [::late_arrival $sink]
+    set low [expr { min($low, $arrival) }]
+    set high [expr { max($high, $arrival) }]
+  }
+  foreach child $children {
+    lassign [::clock_window $child] child_low child_high
+    set low [expr { min($low, $child_low) }]
+    set high [expr { max($high, $child_high) }]
+  }
+  dict set ::clock_windows [$net getName] [list $low $high]
+  return [list $low $high]
+}
+
+# Delay the highest nets whose whole subtree is early by a stage or more,
+# so that one stage serves as many sinks as it can
+proc ::pad_early { net } {
+  lassign [::clock_window $net] low high
+  if { $low >= $::target - $::tolerance / 2.0 } {
+    return 0
+  }
+  if { $high + $::stage_delay <= $::target + $::tolerance / 3.0 } {
+    # Put the stage in front of the net's driver, where it drives one pin
+    # and adds the same delay to every sink below
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set inst [$iterm getInst]
+      }
+    }
+    set input [$inst findITerm CLK]
+    if { $input eq "NULL" } {
+      set input [$inst findITerm A]
+    }
+    insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins "[$inst getName]/[[$input getMTerm] getName]"] \
+      -location [::net_driver_location $net] -buffer_name clock_pad_delay -net_name clock_pad
+    return 1
+  }
+  lassign [::clock_loads $net] children sinks
+  set padded 0
+  foreach child $children {
+    incr padded [::pad_early $child]
+  }
+  set early {}
+  foreach sink $sinks {
+    if { [::late_arrival $sink] + $::stage_delay <= $::target + $::tolerance / 3.0 } {
+      lappend early $sink
+    }
+  }
+  if { [llength $early] } {
+    insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $early] \
+      -location [::net_driver_location $net] -buffer_name clock_pad_delay -net_name clock_pad
+    incr padded
+  }
+  return $padded
+}
+
+for { set round 0 } { $round < 20 } { incr round } {
+  set ::clock_windows {}
+  set padded 0
+  for { set index 0 } { $index < 4 } { incr index } {
+    incr padded [::pad_early [$block findNet clock_top$index]]
+  }
+  estimate_parasitics -placement
+  puts "clock_balance: round $round, $padded delay stages below the taps"
+  if { $padded == 0 } {
+    break
+  }
+}
+
+# Report the spread of the top's sinks against the target
+set low 1e9
+set high -1e9
+set count 0
+dict for {net pins} [::clock_leaves] {
+  foreach pin $pins {
+    set arrival [::late_arrival $pin]
+    set low [expr { min($low, $arrival) }]
+    set high [expr { max($high, $arrival) }]
+    incr count
+  }
+}
+puts [format "clock_balance: %d top sinks from %.3f to %.3f ns, target %.3f +- %.2f ns" \
+  $count $low $high $target $tolerance]
+
+# Connect the supplies first, since global_connect passes over dont_touch cells
+global_connect
+
+# Hold the trunk and the delay stages
+foreach inst [$block getInsts] {
+  if { [string match clock_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
