@@ -48,9 +48,7 @@ early-top: top-synth
 	  --early $(TOP_RESULTS)/1_2_yosys.v
 
 # Floorplan and scan targets of the placed engine
-floorplan-check: engine-place
-	$(PYTHON) scripts/check_floorplan.py --level cfar_engine --odb $(ENGINE_RESULTS)/3_place.odb \
-	  --config $(ENGINE_CONFIG)
+floorplan-check: engine-check-floorplan
 
 # CI: the engine through placement, views from the placed engine, the top's synthesis
 ci-flow:

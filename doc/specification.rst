@@ -207,10 +207,10 @@ fabric registers. No chain ends on a synchroniser's first stage.
 Floorplan
 ---------
 
-The outline is about 1.62 mm wide and 3.0 mm tall. The top's logic forms a
-spine about 0.38 mm wide along the west edge, and the four engines are stacked
-to its east, ``u_engine0`` at the south, with 30 um channels between them.
-Data enters at the southwest and leaves at the northwest.
+The top's logic forms a spine along the west edge, and the four engines are
+stacked to its east, ``u_engine0`` at the south, with channels of at most
+30 um between them. Data enters at the southwest and leaves at the
+northwest.
 
 .. list-table::
    :header-rows: 1
@@ -223,19 +223,28 @@ Data enters at the southwest and leaves at the northwest.
    * - middle of the spine
      - dispatch and result repeaters, the clock trunk and its branch points
    * - north end of the spine
-     - merger with ``u_rob0`` (R90) and ``u_rob1`` (R270), pins facing one
-       shared channel, about 380 x 824 um together; AHB slave and handshake,
-       below the ``tgt_`` and ``ahb_`` pins
-   * - each engine, about 1.2 x 0.72 mm
+     - merger with ``u_rob0`` (R90) and ``u_rob1`` (R270), their pins facing
+       a shared channel of 100 um; AHB slave and handshake, below the
+       ``tgt_`` and ``ahb_`` pins
+   * - each engine
      - ``u_hsum`` along the north edge with pins facing south, ``u_spec0``
        and ``u_spec1`` side by side along the south edge with pins facing
        north, logic between them, every port on the west edge
 
 The engine's size follows from 52% utilization, counted as standard-cell area
-over the core less the macros and their halos. The three engine SRAMs take
-96,284 + 2 x 49,492 = 195,268 um2, about 235,000 um2 with their halos, which
-leaves about 590,000 um2 of a 1.2 x 0.72 mm engine for cells. The outline is
-fixed at RTL freeze from the placed areas of both levels.
+over the core less the macros and their halos. The engine's placed cells take
+about 378,000 um2, so its rows must offer about 727,000 um2. Its three SRAMs
+take 96,284 + 2 x 49,492 = 195,268 um2, about 235,000 um2 with their halos.
+The architecture's 1.2 x 0.72 mm engine gave 64% at the first placement (run
+E1), so the engine grows both ways, to 1290.24 x 778.68 um, which keeps the
+whole block near 2:1.
+
+The spine's width is set by the reorder SRAM pair, not by its logic, which
+would fit a 267 um spine at 52%. The two turned SRAMs are 118.8 um wide each,
+their shared channel is 100 um so that the merger's read and write buses have
+room, and a strip of 80 um beside the engines carries engine 3's buses north,
+so the spine is 417.6 um wide. ``flow/floorplan/top_floorplan.py`` prints this
+derivation from the LEF sizes on every run.
 
 Power
 -----

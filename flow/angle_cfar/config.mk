@@ -132,6 +132,8 @@ export CLOCK_BALANCE_TOLERANCE = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
+# Hold margin of the repair after the tree, above HOLD_SLACK_MARGIN
+export CTS_HOLD_SLACK_MARGIN = 0.15
 
 # Global routing
 # Antenna cells beside the engines' pins go in before the first route.

@@ -1,5 +1,9 @@
 # Clock tree completion and timing repair
 
+# Rebuild the scan enable and buffer the SRAM inputs
+source $::env(TOP_FLOW_DIR)/scan_enable_tree.tcl
+source $::env(TOP_FLOW_DIR)/buffer_sram_inputs.tcl
+
 # Hang the SRAM clock pins on register leaves of clk. The shared
 # post_cts.tcl hangs every recorded macro clock pin again on the nearest
 # leaf of any clock, which is fclk for the reorder SRAMs, so the record is
@@ -9,7 +13,16 @@ set ::macro_clock_loads {}
 
 # Bring the top's sinks to the engines' register arrival
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+global_connect
 detailed_placement
 
-# Read the constraints again, then repair setup and hold
+# Read the constraints again, then repair setup and hold.
+# Hold is repaired here with more margin than at global routing: the
+# routed clock leaves spread wider than the placement estimate, and the
+# scan hops between neighbouring flops on different leaves lost up to
+# 0.07 ns at global routing, where repair could no longer mend them.
+set global_hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
 source $::env(FLOW_SCRIPTS)/post_cts.tcl
+set ::env(HOLD_SLACK_MARGIN) $global_hold_margin
+global_connect
