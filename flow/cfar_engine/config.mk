@@ -53,9 +53,9 @@ export SCAN_ENABLE_PORT = scan_en
 # the core less the macros and their keep-outs.
 #   cells at placement           about 377,800 um2, so 726,600 um2 of rows
 #   core 1270.08 x 763.56 um     2,645 sites by 202 rows, 969,800 um2
-#   u_hsum with its 20 um halo   722.8 x 160 um (the row above it is lost too)
-#   u_spec0, u_spec1 and halos   893.6 x 142 um
-#   rows                         727,300 um2, so 52.0%
+#   u_hsum and its 20 um halo    723.2 x 162.5 um of rows cut, to the core's top
+#   u_spec0, u_spec1 and halos   893.6 x 139.9 um of rows cut
+#   rows                         727,206 um2, so 52.0%
 # The die is a whole number of sites and rows wide and tall, with two rows
 # and 21 sites of margin, so that the top can place it on its own grid.
 export DIE_AREA = 0 0 1290.24 778.68
