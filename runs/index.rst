@@ -54,3 +54,57 @@ row says sign-off. Records of the runs are beside this file.
      - 2,884
      - not run
      - 237,505 um2; 9,739 cells
+   * - E3
+     - engine
+     - final and sign-off, 1290.24 x 778.68 um
+     - +0.362 (sign-off)
+     - 0
+     - -0.008 (sign-off)
+     - 0
+     - 0
+     - 419,544 um2; 20,810 cells; 51.5% at placement
+   * - E4
+     - engine
+     - global route, stopped (GRT-0116)
+     - -0.40 (estimate)
+     - not run
+     - not run
+     - 0 full, congestion incremental
+     - not run
+     - 51.6% at placement
+   * - E5
+     - engine
+     - final and sign-off
+     - +0.125 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     - 0
+     - 0
+     - 424,644 um2; 21,043 cells; 51.6% at placement
+   * - P2
+     - top
+     - detailed placement, E1 engine views
+     - +0.358
+     - 0
+     - -0.78 (ideal clocks)
+     - 5
+     - not run
+     - 270,331 um2; 11,312 cells
+   * - R1
+     - top
+     - final and GDS, E1 engine views
+     - +0.472
+     - 0
+     - -0.007
+     - 0
+     - 0 (router)
+     - 328,938 um2; 14,174 cells
+   * - G3
+     - top
+     - global route with clock fixes, E1 engine views
+     - +0.037
+     - 0
+     - -0.066
+     - 0
+     - not run
+     - 332,211 um2; 14,183 cells
