@@ -8,6 +8,7 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 4
 
 include flow/cfar_engine.mk
+include flow/cfar_engine_eco.mk
 include flow/angle_cfar.mk
 -include flow/checks.mk
 
@@ -58,11 +59,23 @@ ci-flow:
 	$(MAKE) --no-print-directory engine-abstract ENGINE_ABSTRACT_SOURCE=3_place
 	$(MAKE) --no-print-directory early-top
 
+# Views of the engine after its ECO, one corner a session
+.PHONY: engine-views
+engine-views:
+	for corner in fast typ slow; do \
+	  $(ENGINE_ORFS) FLOW_VARIANT=eco run CORNERS=$$corner ABSTRACT_SOURCE=6_final \
+	    VIEWS_DIR=$(abspath $(ENGINE_VIEWS_DIR)) RUN_SCRIPT=$(abspath $(ENGINE_HOOKS)/write_views.tcl) \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
 # Full sign-off of both levels from a clean checkout
-signoff-engine: engine-final engine-abstract
+signoff-engine: engine-final
+	$(MAKE) --no-print-directory engine-eco
+	$(MAKE) --no-print-directory engine-views
 	signoff run signoff/cfar_engine.toml -j $(SIGNOFF_CORES)
 
-signoff-top: signoff-engine top-final
+signoff-top: signoff-engine
+	$(MAKE) --no-print-directory top-final
 	signoff run signoff/angle_cfar.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_top
 
 signoff: signoff-top

@@ -6,7 +6,7 @@ TOP_WORK ?= $(TOP_ROOT)/build/angle_cfar
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/angle_cfar/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_ENGINE_VIEWS ?= $(TOP_ROOT)/build/cfar_engine/views
-TOP_ENGINE_GDS ?= $(TOP_ROOT)/build/cfar_engine/results/ihp-sg13g2/cfar_engine/base/6_final.gds
+TOP_ENGINE_GDS ?= $(TOP_ROOT)/build/cfar_engine/results/ihp-sg13g2/cfar_engine/eco/6_final.gds
 TOP_SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # The engine is read as its Liberty view, so its own sources stay out
 TOP_ENGINE_SOURCES = rtl/cfar_engine_pkg.sv rtl/cfar_engine.sv rtl/engine_%.sv rtl/sram_tp_256x32.sv

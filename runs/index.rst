@@ -5,6 +5,9 @@ One row per run that decided something. Figures are at the slow corner for
 setup and the fast corner for hold, from the flow's own reports unless the
 row says sign-off. Records of the runs are beside this file.
 
+The RTL is frozen at commit 5551111. Runs E5 and R2 and all later ones use
+it. ``signoff.csv`` holds the figures of the last recorded sign-off run.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 10 20 10 10 10 8 8 16

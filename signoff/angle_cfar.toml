@@ -5,7 +5,7 @@ design = "design.json"
 [vars]
 top_results = "build/angle_cfar/results/ihp-sg13g2/angle_cfar/base"
 engine_views = "build/cfar_engine/views"
-engine_gds = "build/cfar_engine/results/ihp-sg13g2/cfar_engine/base/6_final.gds"
+engine_gds = "build/cfar_engine/results/ihp-sg13g2/cfar_engine/eco/6_final.gds"
 
 [files]
 synth = "$top_results/1_2_yosys.v"

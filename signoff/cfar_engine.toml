@@ -4,8 +4,9 @@ design = "designs/cfar_engine.json"
 
 [files]
 synth = "build/cfar_engine/results/ihp-sg13g2/cfar_engine/base/1_2_yosys.v"
-odb = "build/cfar_engine/results/ihp-sg13g2/cfar_engine/base/6_final.odb"
-gds = "build/cfar_engine/results/ihp-sg13g2/cfar_engine/base/6_final.gds"
+# The fanout ECO (flow variant eco) on the routed base layout
+odb = "build/cfar_engine/results/ihp-sg13g2/cfar_engine/eco/6_final.odb"
+gds = "build/cfar_engine/results/ihp-sg13g2/cfar_engine/eco/6_final.gds"
 
 # Modes: one SDC, switched by ENGINE_MODE
 [[mode]]

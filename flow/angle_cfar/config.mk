@@ -22,7 +22,7 @@ export SDC_SCAN_ENABLE_FREE = 1
 # Macros
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ENGINE_VIEWS ?= $(PROJECT_DIR)/build/cfar_engine/views
-ENGINE_GDS ?= $(PROJECT_DIR)/build/cfar_engine/results/ihp-sg13g2/cfar_engine/base/6_final.gds
+ENGINE_GDS ?= $(PROJECT_DIR)/build/cfar_engine/results/ihp-sg13g2/cfar_engine/eco/6_final.gds
 TOP_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(ENGINE_VIEWS)/cfar_engine.lef
 export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(ENGINE_GDS)

@@ -15,32 +15,42 @@ queue, gather, dispatch, merger and an AHB-Lite register slave. The block has
 The picture is the placed top, engines to the east of the spine
 (`scripts/layout_picture.py` draws it from a GDS).
 
+**RTL freeze** is at commit 5551111: every level since is built from that
+RTL, and a change to `rtl/` now needs a reason from a report, a review or a
+failing test.
+
 **Status: not signed off.** Both levels reach GDS, but no level has a
 SIGNOFF PASS yet. What is open is in `signoff/pending` and below.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, `bench_cycles_per_cell` | at most 260 | 256.2 | bench `workload`, sign-off bench at a09e95f and later |
-| Engine placed cells | about 17,000 | 20,810 | engine sign-off E3 |
-| Engine utilization at placement | 52% | 51.7% | CI flow at 2114e00 |
-| Channels between engines | at most 30 um | 29.70 um | top R1 |
-| Engine setup at 7.142 ns, slow corner, max RC | 0 ns or more | +0.362 ns | engine sign-off E3 |
-| Engine hold, fast corner, min RC | 0 ns or more | -0.008 ns | engine sign-off E3 |
-| Top setup / hold (flow, extracted) | 0 ns or more | +0.472 / -0.007 ns | top R1 |
-| Clock insertion delay, port to any sink | at most 5.1 ns | 4.60 ns | top R1 with engine E1 views |
-| Clock skew over both levels | at most 0.6 ns | 0.593 ns | top R1 with engine E1 views |
+| Throughput, `bench_cycles_per_cell` | at most 260 | 256.2 | bench `workload`, sign-off of E5 |
+| Engine placed cells | about 17,000 | 21,043 | engine E5 |
+| Engine utilization at placement | 52% | 51.6% | engine E5 |
+| Engine setup at 7.142 ns, slow corner, max RC | 0 ns or more | +0.125 ns | engine sign-off E5 |
+| Engine hold, fast corner, min RC | 0 ns or more | +0.032 ns | engine sign-off E5 |
+| Spread inside an engine | at most 0.25 ns | 0.237 ns | engine sign-off E5 |
+| Latency inside an engine | 1.2 ns budget | 1.314 ns | engine sign-off E5 |
+| Engine DRC, LVS, antennas | clean | clean | engine sign-off E5 |
+| Engine static IR drop | at most 1.5% | 0.044% | engine sign-off E5 |
+| Engine coverage, lines and branches | 90% | 100%, 99.6% | engine sign-off E5 |
+| Top setup / hold (flow, extracted) | 0 ns or more | +0.472 / -0.007 ns | top R1, first engine views |
+| Clock insertion delay, port to any sink | at most 5.1 ns | 4.60 ns | top R1, first engine views |
+| Clock skew over both levels | at most 0.6 ns | 0.593 ns | top R1, first engine views |
 | Engine clock pins, spread | within 0.1 ns | 0.066 ns | top R1 |
-| Spread inside an engine | at most 0.25 ns | 0.29 ns | engine sign-off E3 |
-| Hold buffers, share of cell area | under 10% | 0.62% (engine 0.47%, top 1.37%) | checks on E3 and the top's tree |
-| Static IR drop per rail | at most 3% (1.5% a level) | engine 0.043%, top not yet measured | engine sign-off E3 |
-| Engine DRC and LVS | clean | clean | engine sign-off E3 |
+| Channels between engines | at most 30 um | 29.82 um | top floorplan on the resized engine |
+| Hold buffers, share of cell area | under 10% | 0.62% (engine 0.47%, top 1.37%) | own check on E5 and the top's tree |
+| Static IR drop per rail, both levels | at most 3% | top not yet measured | |
 
-The figures name the runs in [runs/](runs/index.rst). Run E3 is the resized
-engine; the top was routed against the views of the first engine (E1), so
-the flat figures are estimates until the top is rerun with the resized
-engine.
+The figures name the runs in [runs/](runs/index.rst). E5 is the resized
+engine at commit 2114e00. The top's figures come from R1, which was routed
+against the views of the first engine (E1, 1200 x 720 um), so they are
+estimates until the top is routed again on the resized engine. Sign-off's own
+`utilisation_pct` (cells and macros over the core) reads 63.9% for E5; the
+52% target counts standard cells over the rows left by the macros and their
+halos, which the floorplan check measures.
 
 ## What is needed
 
