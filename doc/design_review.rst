@@ -100,7 +100,8 @@ column says where the test or run stands today.
        the mean engine register arrival, for 0.35 ns at worst.
      - The clock report from the routed databases, per instance and per SRAM
        group, at every corner.
-     - open
+     - inside the engine met (0.236 ns, engine sign-off); engine pins
+       0.013 ns apart; top sinks not yet within 0.15 ns (run R2)
    * - DR-9
      - A top grid on TopMetal2 alone never crosses the horizontal Metal1
        rails or the turned SRAMs' supply pins, so most spine rows and all
@@ -109,14 +110,15 @@ column says where the test or run stands today.
      - Vertical TopMetal1 straps in the spine cross the rails and the turned
        SRAMs' pins.
      - Sign-off's grid and macro checks at the top, and the IR-drop figure.
-     - open
+     - engine grid and IR pass; the top's sign-off on the resized engine
+       is open
    * - DR-10
      - An engine box of 1.09 x 0.73 mm holds 17,000 cells at 57%, not 52%.
      - serious
      - Engines of about 1.2 x 0.72 mm and an outline of about 1.62 x 3.0 mm,
        fixed at RTL freeze from the placed area.
      - Utilization measured by the floorplan check at the first placement.
-     - open
+     - passes: 51.6% after the engine grew to 1290.24 x 778.68 um (E5)
    * - DR-11
      - The spine is too narrow for ``u_desc_mem`` unturned, and two reorder
        SRAMs turned alike face one's pins to the other's back.
@@ -125,7 +127,7 @@ column says where the test or run stands today.
        pins facing one shared channel.
      - The floorplan check on macro orientation and pin sides, and
        sign-off's macro check.
-     - open
+     - passes: floorplan check of the top; engine macro check passes
    * - DR-12
      - The block and the spectrum memory each synchronise the release of
        ``rst_n``. If the memory leaves reset a few cycles after the block,
@@ -170,6 +172,12 @@ them has had an independent review yet.
        spectrum bank again, and the bank is freed when refine ends.
      - The strongest-four list then holds only keys, not neighbours.
      - Bench runs ``random`` with back-to-back detections.
+   * - The engine is 1290.24 x 778.68 um, not 1.2 x 0.72 mm, and the spine
+       417.6 um, not 380 um.
+     - The engine has 3,702 flops, not about 2,300, so 52% needs more rows.
+       The spine is set by the reorder SRAM pair, its 100 um channel and an
+       80 um strip for engine 3's buses.
+     - The floorplan check (utilization, channels) and runs E5 and R2.
    * - Every clock gate is open while its reset is asserted.
      - A gated bank is then clocked through the reset. From a random
        power-on state, a simulator's edge-triggered model of the asynchronous

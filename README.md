@@ -10,10 +10,11 @@ four strongest peaks, refines them by parabolic interpolation and returns
 queue, gather, dispatch, merger and an AHB-Lite register slave. The block has
 15 SRAMs and owns its clock tree across both levels.
 
-<img src="doc/images/angle_cfar_placed.png" alt="placed top" width="280">
+<img src="doc/images/angle_cfar_routed.png" alt="routed top" width="240">
 
-The picture is the placed top, engines to the east of the spine
-(`scripts/layout_picture.py` draws it from a GDS).
+The picture is the routed top of run R2, the four engines east of the spine
+(`klayout -zz -r scripts/layout_picture.py -rd gds=... -rd png=...` draws it
+from the GDS).
 
 **RTL freeze** is at commit 5551111: every level since is built from that
 RTL, and a change to `rtl/` now needs a reason from a report, a review or a
