@@ -111,3 +111,21 @@ it. ``signoff.csv`` holds the figures of the last recorded sign-off run.
      - 0
      - not run
      - 332,211 um2; 14,183 cells
+   * - E5 ECO
+     - engine
+     - ECO on the routed database, sign-off
+     - +0.127 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     - 0
+     - 0
+     - 424,760 um2; 21,051 cells (8 buffers added)
+   * - R2
+     - top
+     - final and GDS, resized engine
+     - +0.119
+     - 0
+     - +0.078
+     - 0
+     - 0 (router)
+     - 345,643 um2; 14,986 cells
