@@ -20,8 +20,10 @@ from the GDS).
 RTL, and a change to `rtl/` now needs a reason from a report, a review or a
 failing test.
 
-**Status: not signed off.** Both levels reach GDS, but no level has a
-SIGNOFF PASS yet. What is open is in `signoff/pending` and below.
+**Status: not signed off.** The engine partition has SIGNOFF PASS. The top
+reaches GDS on the resized engine (run R2), but its sign-off run is not
+complete, and the clock skew across both levels misses its limit. What is
+open is in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -30,28 +32,31 @@ SIGNOFF PASS yet. What is open is in `signoff/pending` and below.
 | Throughput, `bench_cycles_per_cell` | at most 260 | 256.2 | bench `workload`, sign-off of E5 |
 | Engine placed cells | about 17,000 | 21,043 | engine E5 |
 | Engine utilization at placement | 52% | 51.6% | engine E5 |
-| Engine setup at 7.142 ns, slow corner, max RC | 0 ns or more | +0.125 ns | engine sign-off E5 |
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | engine sign-off of E5 ECO |
+| Engine setup at 7.142 ns, slow corner, max RC | 0 ns or more | +0.127 ns | engine sign-off E5 ECO |
 | Engine hold, fast corner, min RC | 0 ns or more | +0.032 ns | engine sign-off E5 |
 | Spread inside an engine | at most 0.25 ns | 0.237 ns | engine sign-off E5 |
-| Latency inside an engine | 1.2 ns budget | 1.314 ns | engine sign-off E5 |
+| Latency inside an engine | 1.2 ns budget | **1.314 ns, missed** | engine sign-off E5 |
 | Engine DRC, LVS, antennas | clean | clean | engine sign-off E5 |
 | Engine static IR drop | at most 1.5% | 0.044% | engine sign-off E5 |
 | Engine coverage, lines and branches | 90% | 100%, 99.6% | engine sign-off E5 |
-| Top setup / hold (flow, extracted) | 0 ns or more | +0.472 / -0.007 ns | top R1, first engine views |
-| Clock insertion delay, port to any sink | at most 5.1 ns | 4.60 ns | top R1, first engine views |
-| Clock skew over both levels | at most 0.6 ns | 0.593 ns | top R1, first engine views |
-| Engine clock pins, spread | within 0.1 ns | 0.066 ns | top R1 |
+| Flat setup / hold over both levels, every mode, slow and fast | 0 ns or more | +0.066 / +0.032 ns | own flat timing on E5 ECO and R2 |
+| Clock insertion delay, port to any sink | at most 5.1 ns | 4.552 ns | own clock report on R2 |
+| Clock skew over both levels | at most 0.6 ns | **0.959 ns, missed** | own clock report on R2 |
+| Top sinks against the mean engine register arrival | within 0.15 ns | **0.764 ns, missed** | own clock report on R2 |
+| Engine clock pins, spread | within 0.1 ns | 0.089 ns | own clock report on R2 |
 | Channels between engines | at most 30 um | 29.82 um | top floorplan on the resized engine |
-| Hold buffers, share of cell area | under 10% | 0.62% (engine 0.47%, top 1.37%) | own check on E5 and the top's tree |
-| Static IR drop per rail, both levels | at most 3% | top not yet measured | |
+| Hold buffers, share of cell area | under 10% | 1.39% (engine 0.77%, top 4.41%) | own check on E5 ECO and R2 |
+| Static IR drop per rail, both levels | at most 3% | top's figure pending its sign-off run | |
 
-The figures name the runs in [runs/](runs/index.rst). E5 is the resized
-engine at commit 2114e00. The top's figures come from R1, which was routed
-against the views of the first engine (E1, 1200 x 720 um), so they are
-estimates until the top is routed again on the resized engine. Sign-off's own
-`utilisation_pct` (cells and macros over the core) reads 63.9% for E5; the
-52% target counts standard cells over the rows left by the macros and their
-halos, which the floorplan check measures.
+The figures name the runs in [runs/](runs/index.rst); excerpts of the
+reports are in [runs/excerpts/](runs/excerpts). E5 ECO is the resized engine
+after its fanout ECO, R2 the top routed on it, both on the frozen RTL. The
+flat figures come from the project's own scripts (`make checks-all`), which
+read both netlists with each instance's extracted parasitics. Sign-off's own
+`utilisation_pct` (cells and macros over the core) reads 63.9% for the
+engine; the 52% target counts standard cells over the rows left by the
+macros and their halos, which the floorplan check measures.
 
 ## What is needed
 
