@@ -246,6 +246,11 @@ room, and a strip of 80 um beside the engines carries engine 3's buses north,
 so the spine is 417.6 um wide. ``flow/floorplan/top_floorplan.py`` prints this
 derivation from the LEF sizes on every run.
 
+The outline at RTL freeze follows: four engines of 778.68 um with three
+channels of 29.82 um and the core margins make the die 3228.12 um tall, and
+the spine, the engine and the margins make it 1738.08 um wide, so the die is
+5.61 mm2 at a ratio of 1.86 to 1.
+
 Power
 -----
 
