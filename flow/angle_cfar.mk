@@ -34,7 +34,7 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/place.settings $(TOP_SDC) $(wildcard $(TOP_ENGI
 	$(addprefix $(TOP_OWN_HOOKS)/,post_global_place.tcl group_sram_ties.tcl check_inputs.tcl repair_place.tcl) \
 	$(addprefix $(TOP_FLOW_HOOKS)/,scan_stitch.tcl check_macros.tcl check_legal.tcl fastroute.tcl)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/cts.settings \
-	$(addprefix $(TOP_OWN_HOOKS)/,clock_trunk.tcl clock_balance.tcl hang_sram_clocks.tcl post_cts.tcl \
+	$(addprefix $(TOP_OWN_HOOKS)/,clock_trunk.tcl split_clock_gates.tcl clock_balance.tcl hang_sram_clocks.tcl post_cts.tcl \
 	scan_enable_tree.tcl buffer_sram_inputs.tcl) \
 	$(addprefix $(TOP_FLOW_HOOKS)/,pre_cts.tcl post_cts.tcl)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/grt.settings $(addprefix $(TOP_OWN_HOOKS)/,pre_global_route.tcl engine_antennas.tcl)
@@ -123,10 +123,12 @@ top-place-report: $(TOP_RESULTS)/3_place.odb
 top-early: $(TOP_RESULTS)/3_place.odb
 	cd $(TOP_ROOT) && signoff run signoff/angle_cfar.toml --early $(TOP_RESULTS)/3_place.odb
 
-# Placed top against the floorplan and scan rules
-top-check-floorplan: $(TOP_RESULTS)/3_place.odb
+# The top after its clock tree stage against the floorplan and scan rules:
+# the scan-enable tree is built in that stage, and the placed database
+# still has the placer's strings of small buffers on scan_en
+top-check-floorplan: $(TOP_RESULTS)/4_cts.odb
 	cd $(TOP_ROOT) && openroad -python -exit scripts/check_floorplan.py --level angle_cfar \
-		--odb $(TOP_RESULTS)/3_place.odb --config $(TOP_CONFIG)
+		--odb $(TOP_RESULTS)/4_cts.odb --config $(TOP_CONFIG)
 
 # TopMetal2 spacing of the power grid
 top-tm2-check: $(TOP_RESULTS)/2_floorplan.odb

@@ -112,7 +112,7 @@ checks-bad-flat-timing:
 	grep -q 'without parasitics, over' $(CHECKS_BAD)/flat_timing.log
 	@echo "checks-bad-flat-timing: failed as it must"
 
-# One top register clocked 1 ns later at the slow corner
+# One top register clocked 1 ns later, then one engine register 0.2 ns later, at the slow corner
 checks-bad-clocks:
 	@mkdir -p $(CHECKS_BAD)
 	test -f $(CHECKS_OUT)/clocks/slow_1p08V_125C.tsv || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-clocks-arrivals
@@ -121,6 +121,11 @@ checks-bad-clocks:
 	python3 scripts/flat_clock_report.py --limit-corner slow --arrivals slow=$(CHECKS_BAD)/slow_moved.tsv \
 	  --table $(CHECKS_BAD)/clock_report.rst > $(CHECKS_BAD)/clocks.log; test $$? -ne 0
 	grep 'MISSED\|FAIL' $(CHECKS_BAD)/clocks.log
+	awk 'BEGIN { FS = OFS = "\t" } $$1 == "sink" && $$2 ~ /^u_engine0\// && !moved { $$4 += 0.2; $$5 += 0.2; moved = 1 } 1' \
+	  $(CHECKS_OUT)/clocks/slow_1p08V_125C.tsv > $(CHECKS_BAD)/slow_engine_late.tsv
+	python3 scripts/flat_clock_report.py --limit-corner slow --arrivals slow=$(CHECKS_BAD)/slow_engine_late.tsv \
+	  --table $(CHECKS_BAD)/clock_report_engine.rst > $(CHECKS_BAD)/clocks_engine.log; test $$? -ne 0
+	grep 'u_engine0 clock pin to latest sink .* MISSED' $(CHECKS_BAD)/clocks_engine.log
 	@echo "checks-bad-clocks: failed as it must"
 
 # The engine's placed database, before any hold repair, against its logs

@@ -14,6 +14,7 @@ SKEW_MAX_NS = 0.6
 # The specification's clock latency budget (Clocks and resets)
 ENGINE_PIN_WINDOW_NS = 0.1
 ENGINE_SPREAD_MAX_NS = 0.25
+ENGINE_LATENCY_MAX_NS = 1.2
 TOP_WINDOW_NS = 0.15
 
 # Sink groups by pin name, first match wins
@@ -128,6 +129,15 @@ def main():
             spread = max(engines[name]) - min(engines[name])
             checks.append((corner, "%s spread" % name, "%.2f" % ENGINE_SPREAD_MAX_NS, "%.3f" % spread,
                            spread <= ENGINE_SPREAD_MAX_NS))
+        # One partition budget for every instance: its clock pin to its latest
+        # sink, without the derates, as the skew and the window are judged
+        for name in sorted(engines):
+            if name not in pins:
+                checks.append((corner, "%s clock pin found" % name, "1", "0", False))
+                continue
+            latency = max(engines[name]) - pins[name][0]
+            checks.append((corner, "%s clock pin to latest sink" % name, "%.2f" % ENGINE_LATENCY_MAX_NS,
+                           "%.3f" % latency, latency <= ENGINE_LATENCY_MAX_NS))
         registers = [mid for pin, cell, mid, _ in sinks if ENGINE.match(pin) and not cell.startswith("RM_")]
         top = [(pin, mid) for pin, _, mid, _ in sinks if not ENGINE.match(pin)]
         if not registers or not top:

@@ -132,6 +132,44 @@ dict for {net pins} [::clock_leaves] {
   dict set leaf_roots $net [::leaf_root $net]
 }
 
+# Put the engines' clock pins later while the top's latest leaf, before any
+# delay of its own, arrives after the target: delay can only be added to
+# the top's early sinks, so the target has to be where the latest are
+proc ::engine_target { block paths } {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "cfar_engine" } {
+      lappend arrivals [::late_arrival [$inst getName]/clk]
+    }
+  }
+  set pin [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  return [list [expr { $pin + ([lindex $paths 0] + [lindex $paths 1]) / 2.0 }] $arrivals]
+}
+proc ::top_latest { } {
+  set latest -1.0
+  dict for {net pins} [::clock_leaves] {
+    set latest [expr { max($latest, [::leaf_arrival $pins]) }]
+  }
+  return $latest
+}
+set latest [::top_latest]
+set lift 0
+while { $latest > $target + $tolerance / 3.0 && $lift < 10 } {
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "cfar_engine" } {
+      set net [[$inst findITerm clk] getNet]
+      insert_buffer -buffer_cell $delay_cell -net [$net getName] -location [::net_driver_location $net] \
+        -buffer_name clock_engine_delay
+    }
+  }
+  estimate_parasitics -placement
+  incr lift
+  lassign [::engine_target $block $paths] target engine_arrivals
+  set latest [::top_latest]
+}
+puts [format "clock_balance: %d delay stages before each engine pin, engine pins %s ns, target %.3f ns, latest top leaf %.3f ns" \
+  $lift [join [lmap value $engine_arrivals { format %.3f $value }] " "] $target $latest]
+
 # Delay each tap's root until its latest leaf reaches the target, and
 # measure what one stage adds
 set ::target $target
@@ -185,6 +223,9 @@ proc ::clock_loads { net } {
       lappend children [$gated getNet]
     } elseif { $pin eq "A" && $buffered ne "NULL" && [$buffered getNet] ne "NULL" } {
       lappend children [$buffered getNet]
+    } elseif { $pin eq "A" && $buffered ne "NULL" } {
+      # A load buffer of the tree builder, with its output open: no sink
+      continue
     } else {
       lappend sinks "[$inst getName]/$pin"
     }
@@ -214,6 +255,20 @@ proc ::clock_window { net } {
   return [list $low $high]
 }
 
+# A pin padded as often as the target allows and still early gains nothing
+# from more stages: it is listed and left
+set ::pad_counts {}
+set ::pad_stuck {}
+proc ::pad_allowed { pin } {
+  set count [expr { [dict exists $::pad_counts $pin] ? [dict get $::pad_counts $pin] : 0 }]
+  if { $count >= $::pad_limit } {
+    dict set ::pad_stuck $pin [::late_arrival $pin]
+    return 0
+  }
+  dict set ::pad_counts $pin [expr { $count + 1 }]
+  return 1
+}
+
 # Delay the highest nets whose whole subtree is early by a stage or more,
 # so that one stage serves as many sinks as it can
 proc ::pad_early { net } {
@@ -233,7 +288,11 @@ proc ::pad_early { net } {
     if { $input eq "NULL" } {
       set input [$inst findITerm A]
     }
-    insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins "[$inst getName]/[[$input getMTerm] getName]"] \
+    set pin "[$inst getName]/[[$input getMTerm] getName]"
+    if { ![::pad_allowed $pin] } {
+      return 0
+    }
+    insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $pin] \
       -location [::net_driver_location $net] -buffer_name clock_pad_delay -net_name clock_pad
     return 1
   }
@@ -244,18 +303,25 @@ proc ::pad_early { net } {
   }
   set early {}
   foreach sink $sinks {
-    if { [::late_arrival $sink] + $::stage_delay <= $::target + $::tolerance / 3.0 } {
+    if { [::late_arrival $sink] + $::stage_delay <= $::target + $::tolerance / 3.0 && [::pad_allowed $sink] } {
       lappend early $sink
     }
   }
   if { [llength $early] } {
-    insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $early] \
+    # One name at a time: get_pins on a list escapes the brackets of
+    # register names once more and finds none of them
+    set pins {}
+    foreach sink $early {
+      lappend pins {*}[get_pins $sink]
+    }
+    insert_buffer -buffer_cell $::delay_cell -load_pins $pins \
       -location [::net_driver_location $net] -buffer_name clock_pad_delay -net_name clock_pad
     incr padded
   }
   return $padded
 }
 
+set ::pad_limit [expr { int(ceil(($target - [tcl::mathfunc::min {*}[lmap {net pins} [::clock_leaves] { ::leaf_arrival $pins }]]) / $::stage_delay)) + 3 }]
 for { set round 0 } { $round < 20 } { incr round } {
   set ::clock_windows {}
   set padded 0
@@ -267,6 +333,10 @@ for { set round 0 } { $round < 20 } { incr round } {
   if { $padded == 0 } {
     break
   }
+}
+
+dict for {pin arrival} $::pad_stuck {
+  puts [format "clock_balance: %s still early at %.3f ns after %d stages" $pin $arrival $::pad_limit]
 }
 
 # Report the spread of the top's sinks against the target

@@ -50,6 +50,9 @@ proc ::trunk_run { master prefix input points spacing } {
   return $net
 }
 
+# Split the clock gates whose registers lie far apart
+source $::env(TOP_FLOW_DIR)/split_clock_gates.tcl
+
 # Find the clock port, its net and its sinks
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]

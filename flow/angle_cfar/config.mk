@@ -123,6 +123,10 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+# Clock gates split so that no tree below a gate strings buffers along the
+# spine: at most 32 registers a gate, within 150 um (two buffer distances)
+export CLOCK_GATE_GROUP_SINKS = 32
+export CLOCK_GATE_GROUP_SPAN = 150
 export CLOCK_TRUNK_SPACING = 150
 # Engine clock drivers sit in the strip east of the reorder SRAMs
 export CLOCK_ENGINE_DRIVER_INSET = 30
