@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 4
 include flow/cfar_engine.mk
 include flow/cfar_engine_eco.mk
 include flow/angle_cfar.mk
+include flow/angle_cfar_eco.mk
 -include flow/checks.mk
 
 .PHONY: help model check-model bench early-engine early-top floorplan-check ci-flow signoff \
@@ -76,6 +77,7 @@ signoff-engine: engine-final
 
 signoff-top: signoff-engine
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-eco
 	signoff run signoff/angle_cfar.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_top
 
 signoff: signoff-top

@@ -6,7 +6,11 @@ CHECKS_PIN = $(if $(CHECKS_CPUS),taskset -c $(CHECKS_CPUS))
 
 # Databases and sign-off output of both levels
 ENGINE_RESULTS ?= build/cfar_engine/results/ihp-sg13g2/cfar_engine/base
+# The engine's signed-off layout is that of its ECO
+CHECKS_ENGINE_RESULTS ?= build/cfar_engine/results/ihp-sg13g2/cfar_engine/eco
 TOP_RESULTS ?= build/angle_cfar/results/ihp-sg13g2/angle_cfar/base
+# The top's signed-off layout is that of its clock window ECO
+CHECKS_TOP_RESULTS ?= build/angle_cfar/results/ihp-sg13g2/angle_cfar/eco
 CHECKS_ENGINE_LOGS ?= build/cfar_engine/logs/ihp-sg13g2/cfar_engine/base
 CHECKS_TOP_LOGS ?= build/angle_cfar/logs/ihp-sg13g2/angle_cfar/base
 CHECKS_ENGINE_SIGNOFF ?= build/signoff/cfar_engine
@@ -77,8 +81,8 @@ checks-clocks: checks-clocks-arrivals
 # Hold buffers in standard-cell area
 checks-hold-buffers:
 	$(CHECKS_PIN) openroad -python -no_splash -exit scripts/hold_buffers.py \
-	  --engine $(ENGINE_RESULTS)/6_final.odb --engine-logs $(CHECKS_ENGINE_LOGS) \
-	  --top $(TOP_RESULTS)/6_final.odb --top-logs $(CHECKS_TOP_LOGS)
+	  --engine $(CHECKS_ENGINE_RESULTS)/6_final.odb --engine-logs $(CHECKS_ENGINE_LOGS) \
+	  --top $(CHECKS_TOP_RESULTS)/6_final.odb --top-logs $(CHECKS_TOP_LOGS)
 
 # Static IR drop of both levels, per rail
 checks-ir:
@@ -90,9 +94,9 @@ checks-four-state:
 
 # Scan shift through every chain of both final netlists
 checks-scan:
-	$(CHECKS_PIN) bash scripts/scan_shift.sh $(CHECKS_OUT)/scan/cfar_engine $(ENGINE_RESULTS)/6_final.v
-	$(CHECKS_PIN) bash scripts/scan_shift.sh $(CHECKS_OUT)/scan/angle_cfar $(ENGINE_RESULTS)/6_final.v \
-	  $(TOP_RESULTS)/6_final.v
+	$(CHECKS_PIN) bash scripts/scan_shift.sh $(CHECKS_OUT)/scan/cfar_engine $(CHECKS_ENGINE_NETLIST)
+	$(CHECKS_PIN) bash scripts/scan_shift.sh $(CHECKS_OUT)/scan/angle_cfar $(CHECKS_ENGINE_NETLIST) \
+	  $(CHECKS_TOP_NETLIST)
 
 # Bad inputs, on which each check must fail
 CHECKS_BAD = $(CHECKS_OUT)/bad

@@ -4,13 +4,15 @@ design = "design.json"
 
 [vars]
 top_results = "build/angle_cfar/results/ihp-sg13g2/angle_cfar/base"
+# The clock window ECO (flow variant eco) on the routed base layout
+top_eco = "build/angle_cfar/results/ihp-sg13g2/angle_cfar/eco"
 engine_views = "build/cfar_engine/views"
 engine_gds = "build/cfar_engine/results/ihp-sg13g2/cfar_engine/eco/6_final.gds"
 
 [files]
 synth = "$top_results/1_2_yosys.v"
-odb = "$top_results/6_final.odb"
-gds = "$top_results/6_final.gds"
+odb = "$top_eco/6_final.odb"
+gds = "$top_eco/6_final.gds"
 
 # Modes
 [[mode]]
