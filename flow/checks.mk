@@ -39,10 +39,11 @@ FLAT_MODE=$(1) FLAT_SDC=constraints/angle_cfar_$(1).sdc FLAT_CORNER=$(2) \
 endef
 
 .PHONY: checks-all checks-flat-timing checks-clocks checks-clocks-arrivals checks-hold-buffers checks-ir \
-  checks-four-state checks-scan checks-bad
+  checks-four-state checks-scan checks-floorplan checks-tm2 checks-bad
 
 # Every check in order, each run even when one before it failed
-CHECKS_TARGETS = checks-flat-timing checks-clocks checks-hold-buffers checks-ir checks-four-state checks-scan
+CHECKS_TARGETS = checks-flat-timing checks-clocks checks-hold-buffers checks-ir checks-four-state checks-scan \
+  checks-floorplan checks-tm2
 checks-all:
 	@failed=""; \
 	for target in $(CHECKS_TARGETS); do \
@@ -88,6 +89,16 @@ checks-hold-buffers:
 checks-ir:
 	python3 scripts/ir_sum.py --engine $(CHECKS_ENGINE_SIGNOFF)/report.json --top $(CHECKS_TOP_SIGNOFF)/report.json
 
+# Utilization of each partition and the channels between the engines:
+# the placed engine, and the top after its clock tree stage
+checks-floorplan:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) engine-check-floorplan
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-check-floorplan
+
+# TopMetal2 spacing of the top's grid, power straps included
+checks-tm2:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-tm2-check
+
 # Four-state simulation after reset
 checks-four-state:
 	$(CHECKS_PIN) bash scripts/four_state_sim.sh $(abspath $(CHECKS_OUT))/four_state
@@ -101,9 +112,9 @@ checks-scan:
 # Bad inputs, on which each check must fail
 CHECKS_BAD = $(CHECKS_OUT)/bad
 .PHONY: checks-bad-flat-timing checks-bad-clocks checks-bad-hold-buffers checks-bad-ir checks-bad-four-state \
-  checks-bad-scan
+  checks-bad-scan checks-bad-tm2 checks-bad-floorplan
 checks-bad: checks-bad-flat-timing checks-bad-clocks checks-bad-hold-buffers checks-bad-ir checks-bad-four-state \
-  checks-bad-scan
+  checks-bad-scan checks-bad-tm2 checks-bad-floorplan
 
 # Engine parasitics cut after the first 1,000 nets
 checks-bad-flat-timing:
@@ -172,3 +183,22 @@ checks-bad-scan:
 	  $(ENGINE_RESULTS)/6_final.v $(CHECKS_BAD)/cfar_engine_broken.v
 	bash scripts/scan_shift.sh $(CHECKS_BAD)/scan $(CHECKS_BAD)/cfar_engine_broken.v; test $$? -ne 0
 	@echo "checks-bad-scan: failed as it must"
+
+# The top's floorplan database with one more wide TopMetal2 strap 3 um beside another
+checks-bad-tm2:
+	@mkdir -p $(CHECKS_BAD)
+	$(CHECKS_PIN) openroad -python -no_splash -exit scripts/make_bad_tm2.py $(TOP_RESULTS)/2_floorplan.odb \
+	  $(CHECKS_BAD)/tm2_close.odb
+	$(CHECKS_PIN) openroad -python -no_splash -exit scripts/check_tm2_spacing.py $(CHECKS_BAD)/tm2_close.odb \
+	  > $(CHECKS_BAD)/tm2.log 2>&1; test $$? -ne 0
+	grep 'FAIL' $(CHECKS_BAD)/tm2.log
+	@echo "checks-bad-tm2: failed as it must"
+
+# The placed top, whose scan enables still hang on the placer's strings of
+# small buffers: the scan-enable tree is built at the clock tree stage
+checks-bad-floorplan:
+	@mkdir -p $(CHECKS_BAD)
+	$(CHECKS_PIN) openroad -python -no_splash -exit scripts/check_floorplan.py --level angle_cfar \
+	  --odb $(TOP_RESULTS)/3_place.odb --config flow/angle_cfar/config.mk > $(CHECKS_BAD)/floorplan.log 2>&1; test $$? -ne 0
+	grep 'FAIL' $(CHECKS_BAD)/floorplan.log
+	@echo "checks-bad-floorplan: failed as it must"
