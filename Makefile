@@ -27,6 +27,7 @@ help:
 	@echo "floorplan-check  placed engine against the floorplan and scan targets"
 	@echo "ci-flow          the flow part of CI"
 	@echo "signoff          every level from a clean checkout to GDS, then sign-off and own checks"
+	@echo "handoff          GDS, netlists, SPEF, LEF, Liberty and SDC of both levels"
 
 # Protocol models
 model:
@@ -82,3 +83,27 @@ signoff-top: signoff-engine
 
 signoff: signoff-top
 	$(MAKE) --no-print-directory checks-all
+	$(MAKE) --no-print-directory handoff
+
+# Hand-off views of both levels: GDS, netlist and SPEF as sign-off judged
+# them, the engine's LEF and Liberty, and the SDC of each mode
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	@for file in $(ENGINE_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.gds \
+	  $(BUILD)/signoff/cfar_engine/layout/final.v $(BUILD)/signoff_top/layout/final.v \
+	  $(ENGINE_VIEWS_DIR)/cfar_engine.lef; do \
+	  test -f $$file || { echo "handoff: no $$file"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF)/cfar_engine $(HANDOFF)/angle_cfar
+	cp $(ENGINE_ECO_RESULTS)/6_final.gds $(HANDOFF)/cfar_engine/cfar_engine.gds
+	cp $(BUILD)/signoff/cfar_engine/layout/final.v $(HANDOFF)/cfar_engine/cfar_engine.v
+	cp $(BUILD)/signoff/cfar_engine/parasitics/*.spef $(HANDOFF)/cfar_engine/
+	cp $(ENGINE_VIEWS_DIR)/cfar_engine.lef $(ENGINE_VIEWS_DIR)/cfar_engine_*.lib $(HANDOFF)/cfar_engine/
+	cp constraints/cfar_engine.sdc $(HANDOFF)/cfar_engine/
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/angle_cfar/angle_cfar.gds
+	cp $(BUILD)/signoff_top/layout/final.v $(HANDOFF)/angle_cfar/angle_cfar.v
+	cp $(BUILD)/signoff_top/parasitics/*.spef $(HANDOFF)/angle_cfar/
+	cp constraints/angle_cfar_func.sdc constraints/angle_cfar_shift.sdc $(HANDOFF)/angle_cfar/
+	cp $(CHECKS_OUT)/clocks/clock_report.rst $(HANDOFF)/angle_cfar/
+	@echo "handoff: views in $(HANDOFF)"

@@ -79,8 +79,8 @@ column says where the test or run stands today.
        not synchronised again. It is timed by recovery and removal.
      - A bench run with a write and read-back in the first ``fclk`` cycle
        after ``frst_n``, and sign-off's crossing and timing checks.
-     - bench runs ``registers`` and ``reset_fabric`` pass; crossings not
-       run yet
+     - passes: bench runs ``registers`` and ``reset_fabric``; sign-off's
+       crossing check at both levels (E5 ECO, R4 ECO)
    * - DR-7
      - In scan shift, a 0 shifted into the last stage of the reset
        synchroniser or an engine's reset register resets every register
@@ -90,7 +90,10 @@ column says where the test or run stands today.
        engine's reset register come from the reset ports.
      - The scan shift simulation through every chain with random patterns,
        and the crossing check in both modes.
-     - open
+     - passes: scan shift through all 20 chains of both final netlists,
+       with random patterns passing through the reset registers (R4 ECO);
+       sign-off's crossing check searches ``func`` only and says that it
+       does not search ``shift``
    * - DR-8
      - Clock windows of 0.25 ns for every figure allow two engine registers
        1.0 ns apart, against a 0.6 ns skew limit.
@@ -100,8 +103,9 @@ column says where the test or run stands today.
        the mean engine register arrival, for 0.35 ns at worst.
      - The clock report from the routed databases, per instance and per SRAM
        group, at every corner.
-     - inside the engine met (0.236 ns, engine sign-off); engine pins
-       0.013 ns apart; top sinks not yet within 0.15 ns (run R2)
+     - passes: engine pins 0.065 ns apart, spread 0.238 ns and 1.146 ns
+       to the latest sink in each engine, top sinks within 0.140 ns, skew
+       0.324 ns (own clock report on R4 ECO)
    * - DR-9
      - A top grid on TopMetal2 alone never crosses the horizontal Metal1
        rails or the turned SRAMs' supply pins, so most spine rows and all
@@ -110,8 +114,8 @@ column says where the test or run stands today.
      - Vertical TopMetal1 straps in the spine cross the rails and the turned
        SRAMs' pins.
      - Sign-off's grid and macro checks at the top, and the IR-drop figure.
-     - engine grid and IR pass; the top's sign-off on the resized engine
-       is open
+     - passes: sign-off's grid, macros and IR checks at both levels (E5 ECO,
+       R4 ECO)
    * - DR-10
      - An engine box of 1.09 x 0.73 mm holds 17,000 cells at 57%, not 52%.
      - serious

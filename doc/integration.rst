@@ -52,6 +52,13 @@ ports on the south edge. Signals inside use Metal1 to TopMetal1. TopMetal2
 carries only the block's power straps, so you can join your grid to them from
 above and route no signal of yours on TopMetal2 across the block.
 
+The static IR drop was judged with the block fed over every TopMetal2
+strap pin, as sign-off takes a block's supply pins. The top's sign-off of
+run R4 ECO read 0.039% on ``VDD`` and 0.043% on ``VSS``, and the engine's
+sign-off of E5 ECO read 0.034% and 0.044%, against 3% for both levels
+together. Join every strap, or repeat
+the analysis with the feed points that your grid gives.
+
 Clocks and budgets
 ------------------
 

@@ -81,3 +81,71 @@ the reason given.
    * - ``sram_sp_256x64``: read enable held high during writes
      - The SRAM passes the written word to its output, and the merger never
        uses the read data of a cycle in which that bank was written.
+
+Own sign-off checks
+-------------------
+
+Besides ``signoff``, which judges each level on its own, the project runs
+the checks below on both levels together (``make checks-all``, which
+``make signoff`` runs last). Each has a bad input on which it must fail,
+run by ``make checks-bad``; a missing file, a missing report section, a
+crash or a time-out fails the check too. The results of run R4 after its
+clock window ECO, on the engine of E5 after its ECO, are in
+``runs/excerpts/own_checks_r4.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and script
+     - What it holds
+     - Bad input that fails it
+   * - Flat timing, ``scripts/flat_timing.tcl``
+     - Both netlists as sign-off exported them, each engine copy with its
+       own extracted parasitics, in ``func`` and ``shift`` at the slow and
+       fast corners: setup, hold, recovery and removal at 0 ns or more.
+     - The engine's parasitics cut to their first 1,000 nets, so that
+       most engine nets have none.
+   * - Clock report, ``scripts/flat_clock_report.py``
+     - From the flat session's arrivals at every register and SRAM clock
+       pin of the core domain: insertion delay at most 5.1 ns and skew at
+       most 0.6 ns over every sink; the engine pins within 0.1 ns; each
+       engine's spread at most 0.25 ns and its pin to latest sink at most
+       1.2 ns; every top sink within 0.15 ns of the mean engine register
+       arrival. Arrivals are judged without the derates, insertion delay
+       with them.
+     - One top register clocked 1 ns later, and one engine register
+       0.2 ns later.
+   * - Hold buffers, ``scripts/hold_buffers.py``
+     - Delay cells inserted for hold, counted in each level's database and
+       in its logs, under 10% of standard-cell area at each level and in
+       total.
+     - The placed engine, before any hold repair, whose count disagrees
+       with the logs.
+   * - Static IR drop, ``scripts/ir_sum.py``
+     - The worst drop of each rail from both levels' sign-off reports,
+       summed, at most 3%, and each level at most 1.5%.
+     - A report with one rail over 1.5%, and one without an IR check.
+   * - Floorplan, ``scripts/check_floorplan.py``
+     - Utilization of the placed engine against 52%, the top's at most
+       52%, the channels between engines at most 30 um, macro places and
+       orientations, port sides, layers, and scan flops, enables and chains.
+     - The placed top, whose scan enables still hang on the placer's
+       buffer strings (the scan-enable tree comes with the clock tree).
+   * - TopMetal2 spacing, ``scripts/check_tm2_spacing.py``
+     - 5 um between TopMetal2 lines where one is wider than 5 um and they
+       run side by side for over 50 um, power straps included.
+     - A copy of the top's floorplan database with one more 10 um strap
+       3 um beside another (``scripts/make_bad_tm2.py``).
+   * - Four-state simulation, ``scripts/four_state_sim.sh``
+     - Icarus, 2,000 cycles after reset with traffic: no control output
+       unknown.
+     - An RTL copy whose ``gth_rd_credit`` register has lost its reset.
+   * - Scan shift, ``scripts/scan_shift.sh``
+     - Random patterns through every chain of both final netlists, at the
+       engine alone and at the top through its chain ports into each
+       engine; any mismatch fails.
+     - An engine netlist with one scan flop's scan input tied low.
+
+The clock-path slew check that the requirements ask for when the SDC sets
+``set_max_transition -clock_path`` is not written: the project's SDCs don't
+set it. Sign-off's ``clocks`` check judges the clock slew at every corner.

@@ -6,7 +6,11 @@ setup and the fast corner for hold, from the flow's own reports unless the
 row says sign-off. Records of the runs are beside this file.
 
 The RTL is frozen at commit 5551111. Runs E5 and R2 and all later ones use
-it. ``signoff.csv`` holds the figures of the last recorded sign-off run.
+it. ``signoff.csv`` holds the figures of the last recorded sign-off run of
+each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
+``e3_engine_resized``, ``t1_top_first_place``, ``t5_top_route``,
+``r2_top_resized_engine``, ``r3_top_antenna_stall`` and
+``r4_top_split_gates``; excerpts of reports are in ``excerpts/``.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +133,21 @@ it. ``signoff.csv`` holds the figures of the last recorded sign-off run.
      - 0
      - 0 (router)
      - 345,643 um2; 14,986 cells
+   * - R4
+     - top
+     - final and GDS, split clock gates
+     - +0.257
+     - 0
+     - +0.062
+     - 0
+     - 0 (router)
+     - 353,596 um2 of cells; 15,121 cells
+   * - R4 ECO
+     - top
+     - clock window ECO on the routed database, sign-off
+     - +0.257 (flat, own check: +0.127 over both levels)
+     - 0
+     - +0.059 (flat, own check: +0.032)
+     - 0
+     - 0 (router)
+     - 353,601 um2 of cells; 15,122 cells (one diode added)

@@ -14,6 +14,11 @@ synth = "$top_results/1_2_yosys.v"
 odb = "$top_eco/6_final.odb"
 gds = "$top_eco/6_final.gds"
 
+# The clock window ECO keeps every cell and pin where the routed top had it
+[frozen]
+start = "build/angle_cfar/eco/start.odb"
+keep = ["logic", "placement", "pins", "outline"]
+
 # Modes
 [[mode]]
 name = "func"

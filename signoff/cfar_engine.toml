@@ -8,6 +8,11 @@ synth = "build/cfar_engine/results/ihp-sg13g2/cfar_engine/base/1_2_yosys.v"
 odb = "build/cfar_engine/results/ihp-sg13g2/cfar_engine/eco/6_final.odb"
 gds = "build/cfar_engine/results/ihp-sg13g2/cfar_engine/eco/6_final.gds"
 
+# The fanout ECO keeps every cell and pin where the routed engine had it
+[frozen]
+start = "build/cfar_engine/eco/start.odb"
+keep = ["logic", "placement", "pins", "outline"]
+
 # Modes: one SDC, switched by ENGINE_MODE
 [[mode]]
 name = "func"
