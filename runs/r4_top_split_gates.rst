@@ -108,8 +108,62 @@ The engine's mean register arrival after its clock pin (1.064 ns) is a
 setting of the ECO, read from the clock report of R4 before the ECO
 (``u_engine0``: 3.561 - 2.497 ns; the other three 1.063 to 1.064 ns).
 
-Results after the ECO are in the sign-off and own-check excerpts of
-``runs/excerpts`` named for R4.
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/angle_cfar.toml --record`` on the ECO's layout, with
+the engine's passing run of E5 ECO in place, gave SIGNOFF PASS with 31
+checks, among them ``frozen`` (no cell moved, added or removed against the
+routed start, 518 nets rerouted), ``drc`` (1,331 s), ``lvs`` and
+``levels``. Its worst slacks were +0.205 ns for setup at the slow corner and
++0.031 ns for hold at the fast corner.
+
+The project's own checks on both levels together (``make checks-all``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - R2
+     - R4 before the ECO
+     - R4 after the ECO
+   * - insertion delay, slow
+     - 5.1 ns
+     - 4.552 ns
+     - 3.961 ns
+     - 3.917 ns
+   * - skew over every sink, slow
+     - 0.6 ns
+     - 0.959 ns
+     - 0.366 ns
+     - 0.324 ns
+   * - top sinks from the mean engine register arrival
+     - 0.15 ns
+     - 0.764 ns
+     - 0.183 ns
+     - 0.140 ns
+   * - engine clock pins apart
+     - 0.1 ns
+     - 0.089 ns
+     - 0.062 ns
+     - 0.065 ns
+   * - flat setup, slow / hold, fast
+     - 0 ns
+     - +0.066 / +0.032 ns
+     - +0.127 / +0.027 ns
+     - +0.127 / +0.032 ns
+   * - hold buffers, total
+     - 10%
+     - 1.39%
+     - 1.12%
+     - 1.12%
+
+The summed IR drop is 0.073% on ``VDD`` and 0.086% on ``VSS``, with the
+block fed over all its TopMetal2 strap pins, as sign-off takes a block's
+supply pins. The excerpts are ``angle_cfar_signoff.txt``,
+``own_checks_r4.txt``, ``own_checks_bad_r4.txt`` and
+``clock_report_r4.rst`` in ``runs/excerpts``.
 
 Weakness found
 --------------

@@ -38,7 +38,7 @@ instance's extracted parasitics.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | R4 ECO, 9a1fccd |
-| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | E5 ECO, 3ae57bd |
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | E5 ECO, 3ae57bd |
 | Throughput, `bench_cycles_per_cell` | at most 260 | 256.2 | bench `workload` in both sign-off runs |
 | Flat setup over both levels, `func` and `shift`, slow corner | 0 ns or more | +0.127 ns | R4 ECO, 9a1fccd |
 | Flat hold over both levels, `func` and `shift`, fast corner | 0 ns or more | +0.032 ns | R4 ECO, 9a1fccd |
