@@ -3,9 +3,11 @@ R4: top with split clock gates, and its clock window ECO
 
 R4 rebuilt the top from synthesis on the views of the signed-off engine (E5
 ECO) with the clock tree stage of commit 1e603c8, then ran the clock window
-ECO of commit 9a1fccd on the routed database (``make top-eco``). Synthesis to
-placement ran with four threads, the clock tree and global routing with four,
-detailed routing, the final report and the ECO with eight.
+ECO of commit 9a1fccd on the routed database (``make top-eco``). Every stage
+ran with four threads, the flow's default, except that detailed routing, the
+final report and the ECO first ran with eight. Run again with four, they gave
+the same DEF, netlist and parasitics (the SPEF differs only in its date), so
+``make`` rebuilds this layout at the default thread count.
 
 Why
 ---
