@@ -88,7 +88,7 @@ Own sign-off checks
 Besides ``signoff``, which judges each level on its own, the project runs
 the checks below on both levels together (``make checks-all``, which
 ``make signoff`` runs last). Each has a bad input on which it must fail,
-run by ``make checks-bad``; a missing file, a missing report section, a
+run by ``make checks-bad``. A missing file, a missing report section, a
 crash or a time-out fails the check too. The results of run R4 after its
 clock window ECO, on the engine of E5 after its ECO, are in
 ``runs/excerpts/own_checks_r4.txt``.
@@ -106,13 +106,14 @@ clock window ECO, on the engine of E5 after its ECO, are in
      - The engine's parasitics cut to their first 1,000 nets, so that
        most engine nets have none.
    * - Clock report, ``scripts/flat_clock_report.py``
-     - From the flat session's arrivals at every register and SRAM clock
-       pin of the core domain: insertion delay at most 5.1 ns and skew at
-       most 0.6 ns over every sink; the engine pins within 0.1 ns; each
-       engine's spread at most 0.25 ns and its pin to latest sink at most
-       1.2 ns; every top sink within 0.15 ns of the mean engine register
-       arrival. Arrivals are judged without the derates, insertion delay
-       with them.
+     - The flat session's arrivals at every register and SRAM clock pin
+       of the core domain, against the limits of the specification (Clocks
+       and resets). Insertion delay is at most 5.1 ns and skew over every
+       sink at most 0.6 ns. The engine pins lie within 0.1 ns, each
+       engine's spread is at most 0.25 ns and its pin to latest sink at
+       most 1.2 ns, and every top sink is within 0.15 ns of the mean engine
+       register arrival. Arrivals are judged without the derates, insertion
+       delay with them.
      - One top register clocked 1 ns later, and one engine register
        0.2 ns later.
    * - Hold buffers, ``scripts/hold_buffers.py``

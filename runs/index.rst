@@ -145,9 +145,9 @@ each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
    * - R4 ECO
      - top
      - clock window ECO on the routed database, sign-off
-     - +0.257 (sign-off: +0.205; flat over both levels: +0.127)
+     - +0.257 (+0.205 in sign-off, +0.127 flat over both levels)
      - 0
-     - +0.059 (sign-off: +0.031; flat over both levels: +0.032)
+     - +0.059 (+0.031 in sign-off, +0.032 flat over both levels)
      - 0
      - 0 (router)
      - 353,601 um2 of cells; 15,122 cells (one diode added)

@@ -38,9 +38,9 @@ What changed
   gate's registers are split into groups of at most 32 within 150 um, each
   with its own copy of the gate (41 gates split, 171 copies).
 - ``flow/angle_cfar/clock_balance.tcl``: the engines' pins are delayed when
-  the top's latest leaf is after the target (none were needed in R4); load
-  buffers of the tree builder are no longer taken for sinks; single sinks
-  are padded one name at a time; a sink that stays early after as many
+  the top's latest leaf is after the target, which R4 did not need. Load
+  buffers of the tree builder are no longer taken for sinks, single sinks
+  are padded one name at a time, and a sink that stays early after as many
   stages as the target allows is listed and left.
 - ``flow/angle_cfar/eco.tcl`` with ``flow/angle_cfar_eco.mk``: the clock
   window ECO below.
@@ -74,15 +74,15 @@ The clock tree stage printed::
    * - global route
      - +0.067 after repair
      - 2 hold buffers
-     - no overflow; 1,008 antenna cells at the engines' edges, 34 diodes
+     - no overflow, 1,008 antenna cells at the engines' edges, 34 diodes
    * - final, extracted
      - +0.257
      - +0.062
-     - 15,121 cells; no router marker
+     - 15,121 cells, no router marker
    * - clock window ECO, final
      - +0.257
      - +0.059
-     - 15,122 cells (one diode); no router marker
+     - 15,122 cells (one diode), no router marker
 
 Clock window ECO
 ----------------
@@ -108,7 +108,7 @@ the new wires made was repaired with one diode.
 
 The engine's mean register arrival after its clock pin (1.064 ns) is a
 setting of the ECO, read from the clock report of R4 before the ECO
-(``u_engine0``: 3.561 - 2.497 ns; the other three 1.063 to 1.064 ns).
+(3.561 - 2.497 ns for ``u_engine0``, 1.063 to 1.064 ns for the other three).
 
 Sign-off and own checks
 -----------------------
