@@ -77,3 +77,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_cell"
 max = 260
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5610731                  # 1738.08 x 3228.12 um outline at RTL freeze, from 52% in the engines

@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.21]
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 1004685                  # 1290.24 x 778.68 um outline at RTL freeze, from 52% utilization
