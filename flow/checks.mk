@@ -43,7 +43,7 @@ endef
 
 # Every check in order, each run even when one before it failed
 CHECKS_TARGETS = checks-flat-timing checks-clocks checks-hold-buffers checks-ir checks-four-state checks-scan \
-  checks-floorplan checks-tm2
+  checks-floorplan checks-tm2 checks-cells
 checks-all:
 	@failed=""; \
 	for target in $(CHECKS_TARGETS); do \
@@ -114,7 +114,7 @@ CHECKS_BAD = $(CHECKS_OUT)/bad
 .PHONY: checks-bad-flat-timing checks-bad-clocks checks-bad-hold-buffers checks-bad-ir checks-bad-four-state \
   checks-bad-scan checks-bad-tm2 checks-bad-floorplan
 checks-bad: checks-bad-flat-timing checks-bad-clocks checks-bad-hold-buffers checks-bad-ir checks-bad-four-state \
-  checks-bad-scan checks-bad-tm2 checks-bad-floorplan
+  checks-bad-scan checks-bad-tm2 checks-bad-floorplan checks-bad-cells
 
 # Engine parasitics cut after the first 1,000 nets
 checks-bad-flat-timing:
@@ -202,3 +202,29 @@ checks-bad-floorplan:
 	  --odb $(TOP_RESULTS)/3_place.odb --config flow/angle_cfar/config.mk > $(CHECKS_BAD)/floorplan.log 2>&1; test $$? -ne 0
 	grep 'FAIL' $(CHECKS_BAD)/floorplan.log
 	@echo "checks-bad-floorplan: failed as it must"
+
+# Cell count per level and over all levels, against the synthesized netlists
+.PHONY: checks-cells checks-bad-cells
+checks-cells:
+	@mkdir -p $(CHECKS_OUT)/cells
+	$(CHECKS_PIN) openroad -python -no_splash -exit scripts/cell_count.py \
+	  --engine $(CHECKS_ENGINE_RESULTS)/6_final.odb --engine-synth $(ENGINE_RESULTS)/1_2_yosys.v \
+	  --top $(CHECKS_TOP_RESULTS)/6_final.odb --top-synth $(TOP_RESULTS)/1_2_yosys.v \
+	  --out $(CHECKS_OUT)/cells/cell_count.txt
+
+# The two levels swapped, then the engine netlist cut in half
+checks-bad-cells:
+	@mkdir -p $(CHECKS_BAD)
+	$(CHECKS_PIN) openroad -python -no_splash -exit scripts/cell_count.py \
+	  --engine $(CHECKS_TOP_RESULTS)/6_final.odb --engine-synth $(TOP_RESULTS)/1_2_yosys.v \
+	  --top $(CHECKS_ENGINE_RESULTS)/6_final.odb --top-synth $(ENGINE_RESULTS)/1_2_yosys.v \
+	  > $(CHECKS_BAD)/cells_swapped.log; test $$? -ne 0
+	grep 'FAIL' $(CHECKS_BAD)/cells_swapped.log
+	head -c $$(( $$(stat -c %s $(ENGINE_RESULTS)/1_2_yosys.v) / 2 )) $(ENGINE_RESULTS)/1_2_yosys.v \
+	  > $(CHECKS_BAD)/cfar_engine_cut.v
+	$(CHECKS_PIN) openroad -python -no_splash -exit scripts/cell_count.py \
+	  --engine $(CHECKS_ENGINE_RESULTS)/6_final.odb --engine-synth $(CHECKS_BAD)/cfar_engine_cut.v \
+	  --top $(CHECKS_TOP_RESULTS)/6_final.odb --top-synth $(TOP_RESULTS)/1_2_yosys.v \
+	  > $(CHECKS_BAD)/cells_cut.log; test $$? -ne 0
+	grep 'FAIL' $(CHECKS_BAD)/cells_cut.log
+	@echo "checks-bad-cells: failed as it must"
