@@ -30,7 +30,15 @@ if {![info exists ::env(SDC_SCAN_ENABLE_FREE)]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written with TOP_VIEWS set and no driver on clk and
+# fclk, since write_timing_model would add that cell's delay to every arc.
+set driven_inputs {}
+foreach port [all_inputs] {
+    if {![info exists ::env(TOP_VIEWS)] || [get_name $port] ni {clk fclk}} {
+        lappend driven_inputs $port
+    }
+}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $driven_inputs
 set_load 0.010 [all_outputs]
 
 # Port budgets count from the mean register clock arrival

@@ -51,9 +51,13 @@ switch $::engine_mode {
   }
 }
 
+# Partition budgets
+source [file join [file dirname [file normalize [info script]]] cfar_engine_budgets.sdc]
+
 # Port drivers and loads
 # The timing views are written without a driver on clk, since
-# write_timing_model would add that cell's delay to every arc.
+# write_timing_model would add that cell's delay to every arc. They get the
+# transition that the top's clock driver gives instead.
 set driven_inputs {}
 foreach port [all_inputs] {
   if { ![info exists ::env(ENGINE_VIEWS)] || [get_name $port] ne "clk" } {
@@ -61,42 +65,21 @@ foreach port [all_inputs] {
   }
 }
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $driven_inputs
+if { [info exists ::env(ENGINE_VIEWS)] } {
+  set_input_transition $budget_clock_transition [get_ports clk]
+}
 set_load 0.010 [all_outputs]
 
-# Port budgets, counted from the mean register clock arrival. Each input
-# leaves a repeater register in the spine and each output is captured by a
-# register there, so 2.5 ns covers the top's clock-to-output, up to about
-# 1.5 mm of buffered wire, and setup. The engine keeps the rest of the cycle
-# for its own port registers.
+# Port budgets by interface, shared with the top's flat timing
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_max 2.5
-set input_min 0.1
-set output_max 2.5
-set output_min 0.0
-
-# Dispatch interface
-set dispatch_inputs [engine_ports disp_start disp_tag* disp_range* disp_doppler* \
-  disp_guard* disp_train* disp_scale* disp_wr_en disp_wr_addr* disp_wr_data*]
-set_input_delay {*}$outside -max $input_max $dispatch_inputs
-set_input_delay {*}$outside -min $input_min $dispatch_inputs
-set_output_delay {*}$outside -max $output_max [engine_ports disp_ready]
-set_output_delay {*}$outside -min $output_min [engine_ports disp_ready]
-
-# Result interface
-set result_outputs [engine_ports res_valid res_data* res_tag* res_count* res_last]
-set_input_delay {*}$outside -max $input_max [engine_ports res_ready]
-set_input_delay {*}$outside -min $input_min [engine_ports res_ready]
-set_output_delay {*}$outside -max $output_max $result_outputs
-set_output_delay {*}$outside -min $output_min $result_outputs
-
-# Reset: released by a top register, checked by recovery and removal
-set_input_delay {*}$outside -max $input_max [engine_ports rst_n]
-set_input_delay {*}$outside -min $input_min [engine_ports rst_n]
-
-# Scan
-set scan_inputs [engine_ports scan_en test_mode scan_in*]
-set_input_delay {*}$outside -max $input_max $scan_inputs
-set_input_delay {*}$outside -min $input_min $scan_inputs
-set_output_delay {*}$outside -max $output_max [engine_ports scan_out*]
-set_output_delay {*}$outside -min $output_min [engine_ports scan_out*]
+foreach {group direction patterns} $budget_port_groups {
+  set ports [engine_ports {*}$patterns]
+  if { $direction eq "input" } {
+    set_input_delay {*}$outside -max $budget_input_max $ports
+    set_input_delay {*}$outside -min $budget_input_min $ports
+  } else {
+    set_output_delay {*}$outside -max $budget_output_max $ports
+    set_output_delay {*}$outside -min $budget_output_min $ports
+  }
+}

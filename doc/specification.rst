@@ -148,12 +148,21 @@ horizontal pass of the next. At K = 4 the reference model's schedule
 (``model/cfar_model.py --cycles``) gives 648 cycles when two bins are tested a
 cycle and 904 at one, where every column-pair walk refills its shift register
 before it tests. Both leave the engines ahead of the gather. ``TEST_BINS`` in
-the engine package selects the number. It is 1, because that brings the
-placed engine nearest the 17,000-cell estimate: the first placements at
-7.142 ns gave 20,744 cells at 2 and 20,206 at 1 (runs/ has both). One bin a
-cycle saves little, because the local-maximum test runs first and two
-neighbouring bins can never both pass it, so one threshold multiplier serves
-both lanes at either value.
+the engine package selects the number. It is 1, the smaller engine: the first
+placements at 7.142 ns gave 20,744 cells at 2 and 20,206 at 1 (runs/ has
+both). One bin a cycle saves little, because the local-maximum test runs
+first and two neighbouring bins can never both pass it, so one threshold
+multiplier serves both lanes at either value.
+
+The first plan estimated the engine at 17,000 cells and the top at 12,000
+of its own. That is about what synthesis gives (17,281 cells in the engine
+and 9,204 in the top), but placement and routing add timing repair buffers
+(about 3,000 an engine), tie cells for the registers without reset, the
+clock tree and hold buffers. The planned size is therefore about 21,000
+placed cells an engine and about 14,000 in the top, counted without tap,
+fill and antenna cells, or about 98,000 placed cells over all levels. The
+function is the same at either count. The routed figures of each run are
+in ``runs/excerpts``.
 
 Each engine returns its results through a two-entry skid buffer in the spine
 (``u_res_rep0`` to ``u_res_rep3``) to the merger, which writes them into the
@@ -172,24 +181,46 @@ wire length to the four engines' clock pins (about 0.77 mm to each half and
 clusters. The far engine is therefore about 2.6 mm of clock wire from the
 port, and so are the near ones.
 
-.. list-table:: Clock latency budget at the slow corner
+.. list-table:: Clock latency budget at the slow corner, without derates
    :header-rows: 1
 
    * - Segment
      - Budget
    * - ``clk`` port to each engine's clock pin
-     - 2.4 ns, the four pins within 0.1 ns of each other
+     - 2.6 ns, the four pins within 0.1 ns of each other
    * - engine clock pin to its registers and SRAMs
-     - 1.2 ns, spread at most 0.25 ns
+     - 1.2 ns to the latest, spread at most 0.25 ns
    * - ``clk`` port to every top register and SRAM clock pin
      - within 0.15 ns of the mean engine register arrival (about 3.6 ns)
 
 The worst spread between any two sinks of the core domain is then
-0.1 + 0.25 = 0.35 ns against the 0.6 ns skew limit, and the largest insertion
-delay is about 3.6 + 0.1 + 0.125 = 3.8 ns against 5.1 ns. SRAM clock pins are
-balanced with the registers and never hang on a separate macro tree. Every
-engine instance has the same clock-latency budget, because one partition
-constraint set serves all four.
+0.1 + 0.25 = 0.35 ns inside the engines, and the top's sinks lie within
+0.15 ns of a mean that sits inside that spread, so the skew stays under
+0.5 ns against the 0.6 ns limit. The largest insertion delay is about
+2.6 + 1.2 = 3.8 ns against 5.1 ns. SRAM clock pins are balanced with the
+registers and never hang on a separate macro tree.
+
+The first plan put the engines' clock pins at 2.4 ns. The top's own
+registers sit behind clock gates that are split by area, and their leaves
+are reached at about 3.6 to 3.7 ns, so the engines' pins must arrive where
+the engines' mean register arrival (about 1.06 ns after the pin) meets
+them. That puts the pins at 2.5 to 2.6 ns in the built tree. Moving the
+row to 2.6 ns keeps every other row and both limits, because the insertion
+delay and the skew follow from the top's sinks and the engine's own
+spread, not from where the pins lie.
+
+Every engine instance has the same clock-latency budget, because one
+partition constraint set serves all four. The budget is 1.2 ns from the
+engine's ``clk`` pin to its latest register or SRAM clock pin, at the slow
+corner with extracted parasitics and without derates, with ``clk`` driven
+by the top's ``sg13g2_buf_16``, which gives the engine's first clock buffers
+a transition of about 0.06 ns. The 5% derates of timing analysis are
+applied on top of it, as on every other delay. The partition's timing views
+carry no driver on ``clk`` but a 0.04 ns transition at the port, which
+brings the first clock buffers to the same 0.06 ns, so their clock tree
+paths agree with the engine in place. The view step also records the
+engine's mean register arrival, which is what the top's balance step aims
+at.
 
 ``fclk`` and ``frst_n`` serve only the AHB slave and its side of the
 register handshake. ``rst_n`` is synchronised by two registers

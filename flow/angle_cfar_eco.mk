@@ -8,18 +8,22 @@ TOP_ECO_DIR = $(TOP_WORK)/eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/angle_cfar/$(TOP_ECO_VARIANT)
 # The window of the clock budget, the margin kept inside it, and the
 # engine's mean register arrival after its clock pin at the slow corner,
-# without derates (1.063 to 1.064 ns in the clock report of run R4)
+# without derates, as the engine's views step records it
 TOP_ECO_WINDOW ?= 0.15
 TOP_ECO_MARGIN ?= 0.03
-TOP_ECO_ENGINE_LATENCY ?= 1.064
+TOP_ECO_ENGINE_CLOCK = $(TOP_ENGINE_VIEWS)/cfar_engine_clock_slow.txt
+TOP_ECO_ENGINE_LATENCY ?= $(shell sed -n 's/^mean //p' $(TOP_ECO_ENGINE_CLOCK))
 
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
+# The engine's mean arrival reaches the routed top through the clock tree
+# stage's content stamp, so it is no prerequisite of its own here
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_OWN_HOOKS)/eco.tcl $(TOP_ROOT)/flow/angle_cfar_eco.mk
 	@mkdir -p $(TOP_ECO_DIR) $(TOP_ECO_RESULTS)
+	@test -n "$(TOP_ECO_ENGINE_LATENCY)" || { echo "top-eco: no mean clock arrival in $(TOP_ECO_ENGINE_CLOCK)"; exit 1; }
 	@echo "top-eco: start from $(TOP_RESULTS)/6_final.odb"
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_DIR)/start.odb
 	cp $(TOP_RESULTS)/6_final.def $(TOP_ECO_DIR)/start.def

@@ -10,6 +10,7 @@ ENGINE_CONFIG := flow/cfar_engine/config.mk
 ENGINE_RTL ?= rtl/cfar_engine_pkg.sv $(sort $(wildcard rtl/engine_*.sv)) rtl/sram_sp_256x32.sv \
   rtl/sram_tp_256x32.sv rtl/clock_gate.sv rtl/cfar_engine.sv
 ENGINE_SDC := constraints/cfar_engine.sdc
+ENGINE_SDC_BUDGETS := constraints/cfar_engine_budgets.sdc
 ENGINE_RESULTS = $(ENGINE_WORK)/results/ihp-sg13g2/cfar_engine/base
 ENGINE_STAMPS = $(ENGINE_WORK)/stamps
 ENGINE_VIEWS_DIR = $(ENGINE_WORK)/views
@@ -25,8 +26,8 @@ ENGINE_ORFS = $(if $(ENGINE_CPUS),taskset -c $(ENGINE_CPUS)) $(MAKE) --no-print-
 ENGINE_HOOKS = flow/scripts
 
 # Inputs of each stage, beside the stage before it
-ENGINE_SYNTH_INPUTS = $(ENGINE_RTL) $(ENGINE_SDC) $(addprefix $(ENGINE_HOOKS)/,synth.tcl set_rc.tcl)
-ENGINE_FLOORPLAN_INPUTS = $(ENGINE_SDC) flow/floorplan/engine_floorplan.py \
+ENGINE_SYNTH_INPUTS = $(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_SDC_BUDGETS) $(addprefix $(ENGINE_HOOKS)/,synth.tcl set_rc.tcl)
+ENGINE_FLOORPLAN_INPUTS = $(ENGINE_SDC) $(ENGINE_SDC_BUDGETS) flow/floorplan/engine_floorplan.py \
   flow/cfar_engine/pdn.tcl $(addprefix $(ENGINE_HOOKS)/,make_tracks.tcl fastroute.tcl cut_rows.tcl \
   floorplan_generate.tcl scan_replace.tcl check_grid.tcl check_macros.tcl)
 ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_HOOKS)/,post_global_place.tcl scan_stitch.tcl \

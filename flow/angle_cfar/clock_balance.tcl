@@ -10,21 +10,23 @@ set dbu [$block getDbUnitsPerMicron]
 set delay_cell $::env(CLOCK_DELAY_BUFFER)
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
 
-# Read the engine's insertion delay from its slow view
+# Read the engine's mean register clock arrival after its clock pin, which
+# its views step records at the slow corner without derates
 set engine_lib [lsearch -inline $::env(SLOW_LIB_FILES) *cfar_engine*]
-set stream [open $engine_lib]
+set engine_clock_file [file join [file dirname $engine_lib] cfar_engine_clock_slow.txt]
+set stream [open $engine_clock_file]
 set text [read $stream]
 close $stream
-set paths {}
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-  set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)"
-  if { ![regexp $pattern $text -> value] } {
-    error "clock_balance: no $kind in $engine_lib"
-  }
-  lappend paths $value
+if { ![regexp -line {^mean ([0-9.]+)$} $text -> engine_internal] } {
+  error "clock_balance: no mean clock arrival in $engine_clock_file"
 }
-set engine_internal [expr { ([lindex $paths 0] + [lindex $paths 1]) / 2.0 }]
+regexp -line {^earliest ([0-9.]+)$} $text -> engine_earliest
+regexp -line {^latest ([0-9.]+)$} $text -> engine_latest
+set paths [list $engine_earliest $engine_latest]
 
+# The budget is the tree's own delay: the constraints, derates included,
+# are read again after this step
+unset_timing_derate
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -47,11 +49,12 @@ foreach inst [$block getInsts] {
   }
 }
 set engine_pin [expr { [tcl::mathop::+ {*}$engine_arrivals] / [llength $engine_arrivals] }]
+set ::engine_internal $engine_internal
 set target [expr { $engine_pin + $engine_internal }]
-puts [format "clock_balance: engine pins %s ns, spread %.3f ns, engine tree %.3f to %.3f ns, target %.3f ns" \
+puts [format "clock_balance: engine pins %s ns, spread %.3f ns, engine registers %.3f to %.3f ns, mean %.3f ns, target %.3f ns" \
   [join [lmap value $engine_arrivals { format %.3f $value }] " "] \
   [expr { [tcl::mathfunc::max {*}$engine_arrivals] - [tcl::mathfunc::min {*}$engine_arrivals] }] \
-  {*}$paths $target]
+  {*}$paths $engine_internal $target]
 
 # Leaf nets of the top's core domain with their sinks
 proc ::clock_leaves { } {
@@ -133,8 +136,9 @@ dict for {net pins} [::clock_leaves] {
 }
 
 # Put the engines' clock pins later while the top's latest leaf, before any
-# delay of its own, arrives after the target: delay can only be added to
-# the top's early sinks, so the target has to be where the latest are
+# delay of its own, arrives more than half the window after the target:
+# delay can only be added to the top's early sinks, so the target has to be
+# near where the latest are
 proc ::engine_target { block paths } {
   set arrivals {}
   foreach inst [$block getInsts] {
@@ -143,7 +147,7 @@ proc ::engine_target { block paths } {
     }
   }
   set pin [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-  return [list [expr { $pin + ([lindex $paths 0] + [lindex $paths 1]) / 2.0 }] $arrivals]
+  return [list [expr { $pin + $::engine_internal }] $arrivals]
 }
 proc ::top_latest { } {
   set latest -1.0
@@ -154,7 +158,7 @@ proc ::top_latest { } {
 }
 set latest [::top_latest]
 set lift 0
-while { $latest > $target + $tolerance / 3.0 && $lift < 10 } {
+while { $latest > $target + $tolerance / 2.0 && $lift < 10 } {
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] eq "cfar_engine" } {
       set net [[$inst findITerm clk] getNet]
@@ -170,8 +174,11 @@ while { $latest > $target + $tolerance / 3.0 && $lift < 10 } {
 puts [format "clock_balance: %d delay stages before each engine pin, engine pins %s ns, target %.3f ns, latest top leaf %.3f ns" \
   $lift [join [lmap value $engine_arrivals { format %.3f $value }] " "] $target $latest]
 
-# Delay each tap's root until its latest leaf reaches the target, and
-# measure what one stage adds
+# Delay each tap's root while a stage brings its latest leaf nearer the
+# target, and measure what one stage adds. Sinks are padded the same way
+# below, so the top's sinks end within half a stage of the target on both
+# sides of it, the window being centred on the engines' mean.
+set stage_estimate 0.2
 set ::target $target
 set ::tolerance $tolerance
 set ::delay_cell $delay_cell
@@ -190,7 +197,7 @@ for { set index 0 } { $index < 4 } { incr index } {
     if { $first eq "" } {
       set first $latest
     }
-    if { $latest < 0 || $latest + $tolerance / 3.0 >= $target } {
+    if { $latest < 0 || $latest + $stage_estimate / 2.0 >= $target } {
       break
     }
     insert_buffer -buffer_cell $delay_cell -net $root \
@@ -269,14 +276,14 @@ proc ::pad_allowed { pin } {
   return 1
 }
 
-# Delay the highest nets whose whole subtree is early by a stage or more,
-# so that one stage serves as many sinks as it can
+# Delay the highest nets whose whole subtree is early by half a stage or
+# more, so that one stage serves as many sinks as it can
 proc ::pad_early { net } {
   lassign [::clock_window $net] low high
-  if { $low >= $::target - $::tolerance / 2.0 } {
+  if { $low + $::stage_delay / 2.0 >= $::target } {
     return 0
   }
-  if { $high + $::stage_delay <= $::target + $::tolerance / 3.0 } {
+  if { $high + $::stage_delay / 2.0 <= $::target } {
     # Put the stage in front of the net's driver, where it drives one pin
     # and adds the same delay to every sink below
     foreach iterm [$net getITerms] {
@@ -303,7 +310,7 @@ proc ::pad_early { net } {
   }
   set early {}
   foreach sink $sinks {
-    if { [::late_arrival $sink] + $::stage_delay <= $::target + $::tolerance / 3.0 && [::pad_allowed $sink] } {
+    if { [::late_arrival $sink] + $::stage_delay / 2.0 <= $::target && [::pad_allowed $sink] } {
       lappend early $sink
     }
   }
