@@ -12,6 +12,7 @@ include flow/cfar_engine_eco.mk
 include flow/angle_cfar.mk
 include flow/angle_cfar_eco.mk
 -include flow/checks.mk
+include flow/handoff.mk
 
 .PHONY: help model check-model bench early-engine early-top floorplan-check ci-flow signoff \
 	signoff-engine signoff-top
@@ -20,6 +21,7 @@ help:
 	@echo "model            protocol models (Murphi), outside CI"
 	@echo "check-model      reference model self-check"
 	@echo "bench            top-level testbench, every run"
+	@echo "cfg-sync-reset   cfg_sync bench: resets of either domain never tear a crossing value"
 	@echo "engine-STAGE     engine flow: synth floorplan place cts route final abstract"
 	@echo "top-STAGE        top flow: synth floorplan place and the later stages"
 	@echo "early-engine     sign-off's early checks on the placed engine"
@@ -61,20 +63,26 @@ ci-flow:
 	$(MAKE) --no-print-directory engine-abstract ENGINE_ABSTRACT_SOURCE=3_place
 	$(MAKE) --no-print-directory early-top
 
-# Views of the engine after its ECO, one corner a session
+# Views of the engine after its ECO, one corner a session, from sign-off's
+# parasitics of that corner
+ENGINE_VIEWS_SPEF_DIR ?= $(BUILD)/signoff/cfar_engine/parasitics
 .PHONY: engine-views
 engine-views:
+	rm -f $(ENGINE_VIEWS_DIR)/cfar_engine.lef $(ENGINE_VIEWS_DIR)/cfar_engine_*.lib \
+	  $(ENGINE_VIEWS_DIR)/cfar_engine_clock_*.txt
 	for corner in fast typ slow; do \
+	  case $$corner in slow) full=slow_1p08V_125C;; typ) full=typ_1p20V_25C;; fast) full=fast_1p32V_m40C;; esac; \
+	  test -f $(ENGINE_VIEWS_SPEF_DIR)/$$full.spef || { echo "engine-views: no $(ENGINE_VIEWS_SPEF_DIR)/$$full.spef"; exit 1; }; \
 	  $(ENGINE_ORFS) FLOW_VARIANT=eco run CORNERS=$$corner ABSTRACT_SOURCE=6_final \
 	    VIEWS_DIR=$(abspath $(ENGINE_VIEWS_DIR)) RUN_SCRIPT=$(abspath $(ENGINE_HOOKS)/write_views.tcl) \
-	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	    VIEWS_SPEF=$(abspath $(ENGINE_VIEWS_SPEF_DIR))/$$full.spef RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
 # Full sign-off of both levels from a clean checkout
 signoff-engine: engine-final
 	$(MAKE) --no-print-directory engine-eco
-	$(MAKE) --no-print-directory engine-views
 	signoff run signoff/cfar_engine.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory engine-views
 
 signoff-top: signoff-engine
 	$(MAKE) --no-print-directory top-final
@@ -85,25 +93,69 @@ signoff: signoff-top
 	$(MAKE) --no-print-directory checks-all
 	$(MAKE) --no-print-directory handoff
 
-# Hand-off views of both levels: GDS, netlist and SPEF as sign-off judged
-# them, the engine's LEF and Liberty, and the SDC of each mode
-HANDOFF = $(BUILD)/handoff
+# Hand-off of both levels: LEF and Liberty written again from the signed-off
+# databases, GDS, netlist and SPEF as sign-off judged them, the SDC of each
+# mode with the engine's budgets, its clock arrivals and the reports. The
+# SDCs read a helper of the sign-off tool, so the constraints that sign-off
+# resolved from them go along for each mode and corner. Each entry of
+# HANDOFF_VIEWS is DESTINATION=SOURCE.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_REPORTS ?= $(CHECKS_OUT)/clocks/clock_report.rst $(CHECKS_OUT)/budgets/budget_report.rst
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(firstword $(subst _, ,$(corner))).spef=$(2)/$(corner).spef)
+HANDOFF_VIEWS = \
+  cfar_engine/cfar_engine.gds=$(ENGINE_ECO_RESULTS)/6_final.gds \
+  cfar_engine/cfar_engine.lef=$(ENGINE_VIEWS_DIR)/cfar_engine.lef \
+  $(foreach corner,slow typ fast,cfar_engine/cfar_engine_$(corner).lib=$(ENGINE_VIEWS_DIR)/cfar_engine_$(corner).lib) \
+  cfar_engine/cfar_engine.v=$(BUILD)/signoff/cfar_engine/layout/final.v \
+  $(call handoff_spef,cfar_engine,$(BUILD)/signoff/cfar_engine/parasitics) \
+  cfar_engine/cfar_engine.sdc=constraints/cfar_engine.sdc \
+  cfar_engine/cfar_engine_budgets.sdc=$(ENGINE_SDC_BUDGETS) \
+  $(foreach corner,slow typ fast,cfar_engine/cfar_engine_clock_$(corner).txt=$(ENGINE_VIEWS_DIR)/cfar_engine_clock_$(corner).txt) \
+  angle_cfar/angle_cfar.gds=$(TOP_ECO_RESULTS)/6_final.gds \
+  angle_cfar/angle_cfar.lef=$(TOP_VIEWS_DIR)/angle_cfar.lef \
+  $(foreach corner,slow typ fast,angle_cfar/angle_cfar_$(corner).lib=$(TOP_VIEWS_DIR)/angle_cfar_$(corner).lib) \
+  angle_cfar/angle_cfar.v=$(BUILD)/signoff_top/layout/final.v \
+  $(call handoff_spef,angle_cfar,$(BUILD)/signoff_top/parasitics) \
+  angle_cfar/angle_cfar_func.sdc=constraints/angle_cfar_func.sdc \
+  angle_cfar/angle_cfar_shift.sdc=constraints/angle_cfar_shift.sdc \
+  $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+    angle_cfar/effective/angle_cfar_$(mode)_$(corner).sdc=$(BUILD)/signoff_top/timing/$(mode)/$(corner)/effective.sdc \
+    cfar_engine/effective/cfar_engine_$(mode)_$(corner).sdc=$(BUILD)/signoff/cfar_engine/timing/$(mode)/$(corner)/effective.sdc)) \
+  $(foreach report,$(HANDOFF_REPORTS),reports/$(notdir $(report))=$(report))
+
 .PHONY: handoff
-handoff:
-	@for file in $(ENGINE_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.gds \
-	  $(BUILD)/signoff/cfar_engine/layout/final.v $(BUILD)/signoff_top/layout/final.v \
-	  $(ENGINE_VIEWS_DIR)/cfar_engine.lef; do \
-	  test -f $$file || { echo "handoff: no $$file"; exit 1; }; \
+handoff: engine-views top-views
+	@test -n "$(HANDOFF)" || { echo "handoff: HANDOFF is empty"; exit 1; }
+	@missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  test -f $${view#*=} || { echo "handoff: missing $${view%%=*}, no $${view#*=}"; missing=$$((missing + 1)); }; \
+	done; \
+	test $$missing = 0 || { echo "handoff: $$missing views missing, nothing copied"; exit 1; }
+
+	@echo "handoff: copy $(words $(HANDOFF_VIEWS)) files into $(HANDOFF)"
+	rm -rf $(HANDOFF)/cfar_engine $(HANDOFF)/angle_cfar $(HANDOFF)/reports $(HANDOFF)/manifest.txt
+	@mkdir -p $(HANDOFF)/cfar_engine/effective $(HANDOFF)/angle_cfar/effective $(HANDOFF)/reports
+	@echo "# Written by make handoff: file, bytes, source" > $(HANDOFF)/manifest.txt
+	@for view in $(HANDOFF_VIEWS); do \
+	  file=$${view%%=*}; source=$$(realpath -s $${view#*=}); \
+	  cp $$source $(HANDOFF)/$$file || exit 1; \
+	  printf '%-40s %10d  %s\n' $$file $$(stat -c %s $(HANDOFF)/$$file) $${source#$(CURDIR)/} >> $(HANDOFF)/manifest.txt; \
 	done
-	mkdir -p $(HANDOFF)/cfar_engine $(HANDOFF)/angle_cfar
-	cp $(ENGINE_ECO_RESULTS)/6_final.gds $(HANDOFF)/cfar_engine/cfar_engine.gds
-	cp $(BUILD)/signoff/cfar_engine/layout/final.v $(HANDOFF)/cfar_engine/cfar_engine.v
-	cp $(BUILD)/signoff/cfar_engine/parasitics/*.spef $(HANDOFF)/cfar_engine/
-	cp $(ENGINE_VIEWS_DIR)/cfar_engine.lef $(ENGINE_VIEWS_DIR)/cfar_engine_*.lib $(HANDOFF)/cfar_engine/
-	cp constraints/cfar_engine.sdc $(HANDOFF)/cfar_engine/
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/angle_cfar/angle_cfar.gds
-	cp $(BUILD)/signoff_top/layout/final.v $(HANDOFF)/angle_cfar/angle_cfar.v
-	cp $(BUILD)/signoff_top/parasitics/*.spef $(HANDOFF)/angle_cfar/
-	cp constraints/angle_cfar_func.sdc constraints/angle_cfar_shift.sdc $(HANDOFF)/angle_cfar/
-	cp $(CHECKS_OUT)/clocks/clock_report.rst $(HANDOFF)/angle_cfar/
-	@echo "handoff: views in $(HANDOFF)"
+	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"
+
+# Reset tearing check of the register handshake (cfg_sync)
+# The bad target runs the bench on mutated copies of cfg_sync.sv and
+# succeeds only if the bench fails on every one.
+CFG_SYNC_CPUS ?=
+CFG_SYNC_PIN = $(if $(CFG_SYNC_CPUS),taskset -c $(CFG_SYNC_CPUS))
+.PHONY: cfg-sync-reset cfg-sync-reset-bad
+# The second run holds rst_n for 2 fclk cycles of a 40 ns fclk: a core reset
+# shorter than 2 fclk cycles can leave the status handshake out of step
+cfg-sync-reset:
+	$(CFG_SYNC_PIN) bash tests/run_cfg_sync_reset.sh
+	CFG_SYNC_BUILD=$(abspath $(BUILD))/cfg_sync_reset_slow_fabric \
+	  CFG_SYNC_PLUSARGS="+fabric_period_ns=40 +core_reset_cycles=12" $(CFG_SYNC_PIN) bash tests/run_cfg_sync_reset.sh
+
+cfg-sync-reset-bad:
+	$(CFG_SYNC_PIN) bash tests/run_cfg_sync_reset.sh --bad
