@@ -148,6 +148,36 @@ column says where the test or run stands today.
        memory's release later than the block's, and its variant without the
        rule, which must fail.
      - passes: bench run ``late_memory`` and ``make model``
+   * - DR-13
+     - An asynchronous reset of one domain while the other takes a register
+       or status snapshot could give that side a torn word, and the core an
+       illegal guard and training pair.
+     - serious
+     - ``cfg_sync`` keeps its snapshots in registers without reset, loaded
+       only while the request is idle. The four-phase request resets to
+       idle, and each side waits two edges after its reset before it starts
+       a new snapshot.
+     - ``make cfg-sync-reset``: ``frst_n`` asserted in each ``fclk`` cycle
+       of a register crossing and ``rst_n`` in each ``clk`` cycle of a
+       status crossing, at four points in the cycle (3,024 trials), checking
+       that every copy is a whole old, new or reset value and that the
+       guard and training pair is legal. ``make cfg-sync-reset-bad`` runs
+       it on four broken copies of ``cfg_sync``, each of which it fails.
+     - passes: 3,024 trials, and all four broken copies fail
+   * - DR-14
+     - A core reset shorter than about two ``fclk`` cycles can end while the
+       fabric still answers a request that the reset removed. The core then
+       takes that answer for its next snapshot, and the status handshake
+       stays one phase out of step and can tear (a 2-cycle ``rst_n`` at the
+       unit, or 4 cycles with a 26 ns ``fclk``).
+     - minor
+     - ``rst_n`` must be held for 4 ``clk`` cycles and 2 ``fclk`` cycles
+       (interface description, Resets). At the 14.285 ns ``fclk`` the two
+       are equal.
+     - ``make cfg-sync-reset`` runs a second sweep with a 40 ns ``fclk`` and
+       ``rst_n`` held 12 ``clk`` cycles. The 26 ns case with 4 cycles fails
+       as expected and is not part of the target.
+     - passes at the stated lengths; the shorter resets fail
 
 Changes since the review
 ------------------------
@@ -169,8 +199,8 @@ them has had an independent review yet.
      - Bench runs ``directed`` and ``random`` against the model.
    * - ``TEST_BINS`` is 1. Each column-pair walk refills its shift register
        before it tests, so the period at K = 4 is 904 cycles, not about 770.
-     - The placed engine is nearer 17,000 cells at 1 (20,206 against 20,744
-       at 2). The period stays under the 1,024 cycles that an engine has.
+     - The placed engine is smaller at 1 (20,206 cells against 20,744 at
+       2). The period stays under the 1,024 cycles that an engine has.
      - The model's cycle count and bench run ``workload``.
    * - The refine pass reads the four neighbours of each kept bin from the
        spectrum bank again, and the bank is freed when refine ends.
@@ -187,3 +217,35 @@ them has had an independent review yet.
        power-on state, a simulator's edge-triggered model of the asynchronous
        clear left a closed bank uncleared when its reset net started low.
      - Bench run ``reset_sweep`` from a random start state.
+   * - The engines' clock pins are budgeted at 2.6 ns from ``clk``, not
+       2.4 ns. The other rows of the clock latency budget stand.
+     - The top's own leaves, behind clock gates split by area, are reached
+       at about 3.6 ns, so the engines' pins must sit at about 2.55 ns for
+       their mean register arrival to meet them (specification, Clocks and
+       resets). Insertion delay and skew are unchanged by where the pins
+       lie.
+     - Every row of the budget in the own clock report (``make
+       checks-clocks``), at the slow corner.
+   * - The partition's clock-latency budget is stated once, with its
+       conditions: 1.2 ns from ``clk`` to the latest sink at the slow
+       corner, without derates, at the 0.06 ns transition of the top's
+       clock driver. The timing views are written at that transition.
+     - The views were written with the stage's own constraints still
+       loaded, so ``clk`` kept the flow's ``sg13g2_buf_4`` driver and a
+       0.16 ns transition. Their clock tree paths read 1.051 to 1.281 ns
+       where the engine in place reaches 1.146 ns, and the top was aimed
+       0.1 ns late.
+     - The view agreement rows of the own clock report, which compare each
+       instance in place with the engine's recorded arrivals at every
+       corner.
+   * - The top's clock balance aims at the engines' mean register arrival,
+       which the engine's view step records, and pads each sink only when a
+       stage brings it nearer that target.
+     - The window of the top's sinks is centred on that mean, so padding
+       that filled sinks up to the window's edge left them 0.15 ns early.
+     - The top-sink row of the own clock report.
+   * - The engine is planned at about 21,000 placed cells and the top at
+       about 14,000, not 17,000 and 12,000.
+     - Synthesis meets the estimates (17,281 and 9,204 cells). Timing
+       repair, tie cells, the clock tree and hold repair add the rest.
+     - The placed cell count (``make checks-cells``).

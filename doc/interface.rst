@@ -417,7 +417,7 @@ while the fabric side is in reset.
      - Minimum length
      - Effect
    * - ``rst_n`` alone
-     - 4 ``clk`` cycles
+     - 4 ``clk`` cycles and 2 ``fclk`` cycles
      - Empties the descriptor queue, drops every detection in flight and
        every record not yet sent, clears ``DETECTIONS`` and ``TARGETS``, and
        clears the credits. ``core_ready`` reads 0 until the registers have
