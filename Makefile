@@ -100,7 +100,8 @@ signoff: signoff-top
 # resolved from them go along for each mode and corner. Each entry of
 # HANDOFF_VIEWS is DESTINATION=SOURCE.
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_REPORTS ?= $(CHECKS_OUT)/clocks/clock_report.rst $(CHECKS_OUT)/budgets/budget_report.rst
+HANDOFF_REPORTS ?= $(CHECKS_OUT)/clocks/clock_report.rst $(CHECKS_OUT)/budgets/budget_report_func.rst \
+  $(CHECKS_OUT)/budgets/budget_report_shift.rst $(CHECKS_OUT)/cells/cell_count.txt
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(firstword $(subst _, ,$(corner))).spef=$(2)/$(corner).spef)
 HANDOFF_VIEWS = \

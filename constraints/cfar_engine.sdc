@@ -52,7 +52,13 @@ switch $::engine_mode {
 }
 
 # Partition budgets
-source [file join [file dirname [file normalize [info script]]] cfar_engine_budgets.sdc]
+# The flow reads a copy of this file from its results folder, so it names
+# the budgets file in ENGINE_BUDGETS. Elsewhere it lies beside this file.
+if { [info exists ::env(ENGINE_BUDGETS)] } {
+  source $::env(ENGINE_BUDGETS)
+} else {
+  source [file join [file dirname [file normalize [info script]]] cfar_engine_budgets.sdc]
+}
 
 # Port drivers and loads
 # The timing views are written without a driver on clk, since
@@ -66,20 +72,22 @@ foreach port [all_inputs] {
 }
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $driven_inputs
 if { [info exists ::env(ENGINE_VIEWS)] } {
-  set_input_transition $budget_clock_transition [get_ports clk]
+  set_input_transition [dict get $budget_clock_transition $::env(ENGINE_VIEWS)] [get_ports clk]
 }
 set_load 0.010 [all_outputs]
 
 # Port budgets by interface, shared with the top's flat timing
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set delays [expr { $::engine_mode eq "shift" ? $budget_shift_delays : $budget_func_delays }]
 foreach {group direction patterns} $budget_port_groups {
   set ports [engine_ports {*}$patterns]
+  lassign [dict get $delays $group $direction] latest earliest
   if { $direction eq "input" } {
-    set_input_delay {*}$outside -max $budget_input_max $ports
-    set_input_delay {*}$outside -min $budget_input_min $ports
+    set_input_delay {*}$outside -max $latest $ports
+    set_input_delay {*}$outside -min $earliest $ports
   } else {
-    set_output_delay {*}$outside -max $budget_output_max $ports
-    set_output_delay {*}$outside -min $budget_output_min $ports
+    set_output_delay {*}$outside -max $latest $ports
+    set_output_delay {*}$outside -min $earliest $ports
   }
 }

@@ -3,22 +3,12 @@
 # Clock latency from the engine's clk pin to its latest register or SRAM
 # clock pin, at the slow corner with extracted parasitics and without
 # derates, with clk driven as the top drives it. The timing views give clk
-# a transition instead of the driver: 0.04 ns at the port brings the first
-# clock buffers to the 0.06 ns that they see in place.
+# a transition at the port instead of the driver, one for each corner, which
+# brings the first clock buffers to the transition that they see in place.
 set budget_clock_driver sg13g2_buf_16
-set budget_clock_transition 0.04
+set budget_clock_transition {slow 0.04 typ 0.029 fast 0.023}
 set budget_clock_latency_max 1.2
 set budget_clock_spread_max 0.25
-
-# Port budgets, counted from the mean register clock arrival. Each input
-# leaves a repeater register in the spine and each output is captured by a
-# register there, so 2.5 ns covers the top's clock-to-output, up to about
-# 1.5 mm of buffered wire, and setup. The engine keeps the rest of the cycle
-# for its own port registers.
-set budget_input_max 2.5
-set budget_input_min 0.1
-set budget_output_max 2.5
-set budget_output_min 0.0
 
 # Port groups by interface
 set budget_port_groups {
@@ -30,4 +20,28 @@ set budget_port_groups {
   reset input {rst_n}
   scan input {scan_en test_mode scan_in*}
   scan output {scan_out*}
+}
+
+# Latest and earliest delay outside the engine, counted from its mean
+# register clock arrival (ns). Each dispatch and result input leaves a
+# repeater register in the spine, so 2.5 ns covers the top's clock-to-output,
+# up to about 1.5 mm of buffered wire, and setup. res_valid also sets the
+# enables of the result repeater's clock gates through two gates, so the
+# result outputs get 4.0 ns. The reset comes from the top's engine reset
+# register. The scan ports run from the top's south pins without a register:
+# the top's budget of 40% of the period there plus up to 2.5 ns of spine.
+set budget_func_delays {
+  dispatch {input {2.5 0.1} output {2.5 0.0}}
+  result {input {2.5 0.1} output {4.0 0.0}}
+  reset {input {2.5 0.1}}
+  scan {input {5.4 0.1} output {5.4 0.0}}
+}
+
+# In scan shift the period is 40 ns, so the scan ports get 16 ns at the top's
+# pins and the same 2.5 ns of spine
+set budget_shift_delays {
+  dispatch {input {2.5 0.1} output {2.5 0.0}}
+  result {input {2.5 0.1} output {4.0 0.0}}
+  reset {input {2.5 0.1}}
+  scan {input {18.5 0.1} output {18.5 0.0}}
 }

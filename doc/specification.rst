@@ -216,11 +216,12 @@ corner with extracted parasitics and without derates, with ``clk`` driven
 by the top's ``sg13g2_buf_16``, which gives the engine's first clock buffers
 a transition of about 0.06 ns. The 5% derates of timing analysis are
 applied on top of it, as on every other delay. The partition's timing views
-carry no driver on ``clk`` but a 0.04 ns transition at the port, which
-brings the first clock buffers to the same 0.06 ns, so their clock tree
-paths agree with the engine in place. The view step also records the
-engine's mean register arrival, which is what the top's balance step aims
-at.
+carry no driver on ``clk`` but a transition at the port (0.04 ns at the slow
+corner, 0.029 ns at the typical and 0.023 ns at the fast), which brings the
+first clock buffers to the transition that they see in place, so the views'
+clock tree paths agree with the engine in place. The view step also records
+the engine's mean register arrival, which is what the top's balance step
+aims at.
 
 ``fclk`` and ``frst_n`` serve only the AHB slave and its side of the
 register handshake. ``rst_n`` is synchronised by two registers

@@ -25,7 +25,9 @@ CHECKS_SRAM_LIB = $(foreach sram,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_2
   RM_IHPSG13_2P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_$(1).lib)
 CHECKS_LIBERTY_slow_1p08V_125C = $(call CHECKS_CELL_LIB,slow_1p08V_125C) $(call CHECKS_SRAM_LIB,slow_1p08V_125C)
 CHECKS_LIBERTY_fast_1p32V_m40C = $(call CHECKS_CELL_LIB,fast_1p32V_m40C) $(call CHECKS_SRAM_LIB,fast_1p32V_m55C)
+CHECKS_LIBERTY_typ_1p20V_25C = $(call CHECKS_CELL_LIB,typ_1p20V_25C) $(call CHECKS_SRAM_LIB,typ_1p20V_25C)
 CHECKS_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+CHECKS_CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CHECKS_MODES = func shift
 
 # One flat session: 1 mode, 2 corner, 3 output folder, 4 engine SPEF if not sign-off's
@@ -42,8 +44,8 @@ endef
   checks-four-state checks-scan checks-floorplan checks-tm2 checks-bad
 
 # Every check in order, each run even when one before it failed
-CHECKS_TARGETS = checks-flat-timing checks-clocks checks-hold-buffers checks-ir checks-four-state checks-scan \
-  checks-floorplan checks-tm2 checks-cells
+CHECKS_TARGETS = checks-flat-timing checks-clocks checks-budgets checks-hold-buffers checks-ir checks-four-state \
+  checks-scan checks-floorplan checks-tm2 checks-cells
 checks-all:
 	@failed=""; \
 	for target in $(CHECKS_TARGETS); do \
@@ -53,21 +55,22 @@ checks-all:
 	if [ -n "$$failed" ]; then echo "checks-all: FAIL,$$failed"; exit 1; fi; \
 	echo "checks-all: PASS"
 
-# Flat timing in every mode at both corners, one session each
+# Flat timing in every mode at both corners, one session each; every
+# session also writes each engine port's times for checks-budgets
 checks-flat-timing:
 	@mkdir -p $(CHECKS_OUT)/flat_timing
 	@failed=0; \
 	$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),\
 	  echo "flat_timing: $(mode) at $(corner), log $(CHECKS_OUT)/flat_timing/$(mode)_$(corner).log"; \
-	  $(call checks_flat_session,$(mode),$(corner),$(CHECKS_OUT)/flat_timing/$(mode)_$(corner)) \
+	  FLAT_ENGINE_PORTS=1 $(call checks_flat_session,$(mode),$(corner),$(CHECKS_OUT)/flat_timing/$(mode)_$(corner)) \
 	    > $(CHECKS_OUT)/flat_timing/$(mode)_$(corner).log 2>&1 || failed=1; \
 	  grep -e ' ns ' -e 'FAIL' -e 'PASS' -e 'without parasitics' $(CHECKS_OUT)/flat_timing/$(mode)_$(corner).log;)) \
 	exit $$failed
 
-# Clock arrivals per instance and SRAM group at both corners
+# Clock arrivals per instance and SRAM group at the three corners
 checks-clocks-arrivals:
 	@mkdir -p $(CHECKS_OUT)/clocks
-	@$(foreach corner,$(CHECKS_CORNERS),\
+	@$(foreach corner,$(CHECKS_CLOCK_CORNERS),\
 	  echo "flat_timing: clock arrivals at $(corner), log $(CHECKS_OUT)/clocks/$(corner).log"; \
 	  FLAT_ARRIVALS=$(CHECKS_OUT)/clocks/$(corner).tsv \
 	    $(call checks_flat_session,func,$(corner),$(CHECKS_OUT)/clocks/$(corner)) \
@@ -75,8 +78,9 @@ checks-clocks-arrivals:
 	  tail -n 1 $(CHECKS_OUT)/clocks/$(corner).log;)
 
 checks-clocks: checks-clocks-arrivals
-	python3 scripts/flat_clock_report.py --limit-corner slow_1p08V_125C \
-	  $(foreach corner,$(CHECKS_CORNERS),--arrivals $(corner)=$(CHECKS_OUT)/clocks/$(corner).tsv) \
+	python3 scripts/flat_clock_report.py --limit-corner slow_1p08V_125C $(CHECKS_CLOCK_LIMITS) \
+	  $(foreach corner,$(CHECKS_CLOCK_CORNERS),--arrivals $(corner)=$(CHECKS_OUT)/clocks/$(corner).tsv \
+	    --engine-clock $(corner)=$(call CHECKS_VIEW_CLOCK,$(corner))) \
 	  --table $(CHECKS_OUT)/clocks/clock_report.rst
 
 # Hold buffers in standard-cell area
@@ -113,8 +117,8 @@ checks-scan:
 CHECKS_BAD = $(CHECKS_OUT)/bad
 .PHONY: checks-bad-flat-timing checks-bad-clocks checks-bad-hold-buffers checks-bad-ir checks-bad-four-state \
   checks-bad-scan checks-bad-tm2 checks-bad-floorplan
-checks-bad: checks-bad-flat-timing checks-bad-clocks checks-bad-hold-buffers checks-bad-ir checks-bad-four-state \
-  checks-bad-scan checks-bad-tm2 checks-bad-floorplan checks-bad-cells
+checks-bad: checks-bad-flat-timing checks-bad-clocks checks-bad-budgets checks-bad-hold-buffers checks-bad-ir \
+  checks-bad-four-state checks-bad-scan checks-bad-tm2 checks-bad-floorplan checks-bad-cells
 
 # Engine parasitics cut after the first 1,000 nets
 checks-bad-flat-timing:
@@ -127,20 +131,29 @@ checks-bad-flat-timing:
 	grep -q 'without parasitics, over' $(CHECKS_BAD)/flat_timing.log
 	@echo "checks-bad-flat-timing: failed as it must"
 
-# One top register clocked 1 ns later, then one engine register 0.2 ns later, at the slow corner
+# One top register clocked 1 ns later, then one engine register 0.2 ns
+# later, then the engine view's mean 0.1 ns later, at the slow corner
 checks-bad-clocks:
 	@mkdir -p $(CHECKS_BAD)
 	test -f $(CHECKS_OUT)/clocks/slow_1p08V_125C.tsv || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-clocks-arrivals
 	awk 'BEGIN { FS = OFS = "\t" } $$1 == "sink" && $$2 !~ /^u_engine/ && !moved { $$4 += 1; $$5 += 1; moved = 1 } 1' \
 	  $(CHECKS_OUT)/clocks/slow_1p08V_125C.tsv > $(CHECKS_BAD)/slow_moved.tsv
-	python3 scripts/flat_clock_report.py --limit-corner slow --arrivals slow=$(CHECKS_BAD)/slow_moved.tsv \
+	python3 scripts/flat_clock_report.py --limit-corner slow $(CHECKS_CLOCK_LIMITS) --arrivals slow=$(CHECKS_BAD)/slow_moved.tsv \
+	  --engine-clock slow=$(call CHECKS_VIEW_CLOCK,slow_1p08V_125C) \
 	  --table $(CHECKS_BAD)/clock_report.rst > $(CHECKS_BAD)/clocks.log; test $$? -ne 0
-	grep 'MISSED\|FAIL' $(CHECKS_BAD)/clocks.log
+	grep 'top sinks from the engine register mean .* MISSED' $(CHECKS_BAD)/clocks.log
 	awk 'BEGIN { FS = OFS = "\t" } $$1 == "sink" && $$2 ~ /^u_engine0\// && !moved { $$4 += 0.2; $$5 += 0.2; moved = 1 } 1' \
 	  $(CHECKS_OUT)/clocks/slow_1p08V_125C.tsv > $(CHECKS_BAD)/slow_engine_late.tsv
-	python3 scripts/flat_clock_report.py --limit-corner slow --arrivals slow=$(CHECKS_BAD)/slow_engine_late.tsv \
+	python3 scripts/flat_clock_report.py --limit-corner slow $(CHECKS_CLOCK_LIMITS) --arrivals slow=$(CHECKS_BAD)/slow_engine_late.tsv \
+	  --engine-clock slow=$(call CHECKS_VIEW_CLOCK,slow_1p08V_125C) \
 	  --table $(CHECKS_BAD)/clock_report_engine.rst > $(CHECKS_BAD)/clocks_engine.log; test $$? -ne 0
 	grep 'u_engine0 clock pin to latest sink .* MISSED' $(CHECKS_BAD)/clocks_engine.log
+	awk '$$1 == "mean" { $$2 = sprintf("%.4f", $$2 + 0.1) } 1' $(call CHECKS_VIEW_CLOCK,slow_1p08V_125C) \
+	  > $(CHECKS_BAD)/engine_clock_slow_off.txt
+	python3 scripts/flat_clock_report.py --limit-corner slow $(CHECKS_CLOCK_LIMITS) \
+	  --arrivals slow=$(CHECKS_OUT)/clocks/slow_1p08V_125C.tsv --engine-clock slow=$(CHECKS_BAD)/engine_clock_slow_off.txt \
+	  --table $(CHECKS_BAD)/clock_report_view.rst > $(CHECKS_BAD)/clocks_view.log; test $$? -ne 0
+	grep 'u_engine0 mean and latest from its pin, against its view .* MISSED' $(CHECKS_BAD)/clocks_view.log
 	@echo "checks-bad-clocks: failed as it must"
 
 # The engine's placed database, before any hold repair, against its logs
@@ -228,3 +241,53 @@ checks-bad-cells:
 	  > $(CHECKS_BAD)/cells_cut.log; test $$? -ne 0
 	grep 'FAIL' $(CHECKS_BAD)/cells_cut.log
 	@echo "checks-bad-cells: failed as it must"
+
+# Engine view clock files and the clock report's limits
+CHECKS_ENGINE_VIEWS ?= build/cfar_engine/views
+CHECKS_VIEW_CLOCK = $(CHECKS_ENGINE_VIEWS)/cfar_engine_clock_$(firstword $(subst _, ,$(1))).txt
+CHECKS_CLOCK_LIMITS = --max-insertion 5.1 --max-skew 0.6 --max-engine-pin 2.6 --engine-pin-window 0.1 \
+  --top-window 0.15 --budgets constraints/cfar_engine_budgets.sdc --view-tolerance 0.02
+
+# Partition budgets at every engine instance in each mode, from the flat
+# timing sessions (setup figures at slow, hold figures at fast) and the slow
+# clock arrivals; each session runs here only where its output is missing
+CHECKS_BUDGET_SESSIONS = slow_1p08V_125C fast_1p32V_m40C
+checks_budget_inputs = --engine-sdc constraints/cfar_engine.sdc --mode $(1) \
+  --setup slow_1p08V_125C=$(CHECKS_OUT)/flat_timing/$(1)_slow_1p08V_125C/engine_ports.tsv \
+  --hold fast_1p32V_m40C=$(CHECKS_OUT)/flat_timing/$(1)_fast_1p32V_m40C/engine_ports.tsv \
+  --arrivals slow_1p08V_125C=$(CHECKS_OUT)/clocks/slow_1p08V_125C.tsv
+.PHONY: checks-budgets-sessions checks-budgets checks-bad-budgets
+checks-budgets-sessions:
+	@mkdir -p $(CHECKS_OUT)/flat_timing
+	@$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_BUDGET_SESSIONS),\
+	  test -f $(CHECKS_OUT)/flat_timing/$(mode)_$(corner)/engine_ports.tsv || { \
+	    echo "flat_timing: $(mode) at $(corner), log $(CHECKS_OUT)/flat_timing/$(mode)_$(corner).log"; \
+	    FLAT_ENGINE_PORTS=1 $(call checks_flat_session,$(mode),$(corner),$(CHECKS_OUT)/flat_timing/$(mode)_$(corner)) \
+	      > $(CHECKS_OUT)/flat_timing/$(mode)_$(corner).log 2>&1; \
+	    tail -n 1 $(CHECKS_OUT)/flat_timing/$(mode)_$(corner).log; };))
+	@test -f $(CHECKS_OUT)/clocks/slow_1p08V_125C.tsv || \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-clocks-arrivals
+
+checks-budgets: checks-budgets-sessions
+	@failed=0; \
+	$(foreach mode,$(CHECKS_MODES),\
+	  python3 scripts/flat_budgets.py --budgets constraints/cfar_engine_budgets.sdc $(call checks_budget_inputs,$(mode)) \
+	    --table $(CHECKS_OUT)/budgets/budget_report_$(mode).rst || failed=1;) \
+	exit $$failed
+
+# Budgets with the dispatch inputs' latest delay at 0.5 ns, then with one
+# dispatch pattern that matches no port
+checks-bad-budgets: checks-budgets-sessions
+	@mkdir -p $(CHECKS_BAD)
+	sed 's/^  dispatch {input {2.5 0.1}/  dispatch {input {0.5 0.1}/' constraints/cfar_engine_budgets.sdc \
+	  > $(CHECKS_BAD)/budgets_input_tight.sdc
+	! cmp -s constraints/cfar_engine_budgets.sdc $(CHECKS_BAD)/budgets_input_tight.sdc
+	python3 scripts/flat_budgets.py --budgets $(CHECKS_BAD)/budgets_input_tight.sdc $(call checks_budget_inputs,func) \
+	  --table $(CHECKS_BAD)/budget_report_tight.rst > $(CHECKS_BAD)/budgets_tight.log; test $$? -ne 0
+	grep 'u_engine0 *dispatch input, max .* MISSED' $(CHECKS_BAD)/budgets_tight.log
+	sed 's/{disp_start /{disp_begin /' constraints/cfar_engine_budgets.sdc > $(CHECKS_BAD)/budgets_unmatched.sdc
+	! cmp -s constraints/cfar_engine_budgets.sdc $(CHECKS_BAD)/budgets_unmatched.sdc
+	python3 scripts/flat_budgets.py --budgets $(CHECKS_BAD)/budgets_unmatched.sdc $(call checks_budget_inputs,func) \
+	  --table $(CHECKS_BAD)/budget_report_unmatched.rst > $(CHECKS_BAD)/budgets_unmatched.log; test $$? -ne 0
+	grep 'no port matches disp_begin' $(CHECKS_BAD)/budgets_unmatched.log
+	@echo "checks-bad-budgets: failed as it must"

@@ -151,11 +151,12 @@ puts "flat_timing: $tag, $unannotated loaded nets without parasitics (at most $m
 
 # Write the clock arrivals for the clock report, and stop there
 # Each sink gets the active edge's arrival midway between early and late
-# (without the derates) and the late one, in ns from the clock's edge.
+# (without the derates) and the late one, in ns from the clock's edge. Each
+# engine clock pin also gets its transition.
 if {$arrivals_file ne ""} {
   set clock [setting FLAT_CLOCK clk]
   set arrivals [open $arrivals_file w]
-  puts $arrivals "kind\tpin\tcell\tmid_ns\tlate_ns"
+  puts $arrivals "kind\tpin\tcell\tmid_ns\tlate_ns\tslew_ns"
   set written 0
   set missing 0
   sta::worst_slack_cmd max
@@ -170,14 +171,14 @@ if {$arrivals_file ne ""} {
     set late [::clock_arrival::edges $vertex $edge max]
     set late_key [lsearch -inline -index 0 [dict keys $late] $clock]
     if {![dict exists $mid $clock] || $late_key eq ""} {
-      puts $arrivals "unclocked\t[get_full_name $pin]\t-\t-\t-"
+      puts $arrivals "unclocked\t[get_full_name $pin]\t-\t-\t-\t-"
       incr missing
       continue
     }
     set mid_ns [expr {[lindex [dict get $mid $clock] 1] * 1e9}]
     set late_ns [expr {[dict get $late $late_key] * 1e9}]
     set cell [get_property [$pin instance] ref_name]
-    puts $arrivals [format "sink\t%s\t%s\t%.4f\t%.4f" [get_full_name $pin] $cell $mid_ns $late_ns]
+    puts $arrivals [format "sink\t%s\t%s\t%.4f\t%.4f\t-" [get_full_name $pin] $cell $mid_ns $late_ns]
     incr written
   }
 
@@ -204,15 +205,15 @@ if {$arrivals_file ne ""} {
       set mid_ns [expr {[lindex [dict get $mid $clock] 1] * 1e9}]
       set late_ns [expr {[dict get [::clock_arrival::edges $vertex rise max] $late_key] * 1e9}]
       if {![llength $first] || $mid_ns < [lindex $first 1]} {
-        set first [list $name $mid_ns $late_ns]
+        set first [list $name $mid_ns $late_ns [get_property $pin slew_max_rise]]
       }
     }
     $iterator finish
     if {![llength $first]} {
       error "no clocked cell input behind $instance/$clock"
     }
-    puts $arrivals [format "engine_pin\t%s\t%s\t%.4f\t%.4f" $instance/$clock [lindex $first 0] \
-                      [lindex $first 1] [lindex $first 2]]
+    puts $arrivals [format "engine_pin\t%s\t%s\t%.4f\t%.4f\t%.4f" $instance/$clock [lindex $first 0] \
+                      [lindex $first 1] [lindex $first 2] [lindex $first 3]]
   }
   close $arrivals
   puts "flat_timing: $tag, $written sinks of $clock written to $arrivals_file, $missing without an arrival"
@@ -239,6 +240,179 @@ foreach side {max min} {
 foreach side {max min} {
   report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/[expr {$side eq "max" ? "setup" : "hold"}].rpt
+}
+
+# Write each engine port's data times for the budget report
+# The partition's port budgets count from the register nearest its mean
+# register clock arrival, as at_mean_arrival picks it. OpenSTA takes that
+# pin's late arrival for max delays and its early one for min delays, so the
+# reference keeps both.
+if {[setting FLAT_ENGINE_PORTS 0]} {
+  set clock [setting FLAT_CLOCK clk]
+  set ports_file $out/engine_ports.tsv
+  set registers {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set name [get_full_name $pin]
+    set instance [lindex [split $name /] 0]
+    if {$instance ni $instances || [string match RM_* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    set mid [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $mid $clock]} {
+      error "no $clock arrival at $name"
+    }
+    set rising [::clock_arrival::at_vertex $vertex rise 1]
+    set rising_ns ""
+    if {[dict exists $rising $clock]} {
+      set rising_ns [expr {[lindex [dict get $rising $clock] 1] * 1e9}]
+    }
+    dict lappend registers $instance [list $name [expr {[lindex [dict get $mid $clock] 1] * 1e9}] $rising_ns $pin]
+  }
+
+  proc clock_edge_ns {pin clock side} {
+    set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side]
+    set key [lsearch -inline -index 0 [dict keys $times] $clock]
+    if {$key eq ""} {
+      error "no rising $clock arrival at [get_full_name $pin]"
+    }
+    return [expr {[dict get $times $key] * 1e9}]
+  }
+
+  # Latest (max) or earliest (min) data arrival launched by the clock's
+  # rising edge, in ns, by data edge
+  proc data_arrivals {pin clock side} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) \^} [$path tag] -> launch] || $launch ne $clock
+            || [string match "*(clock *" [$path tag]]} {
+          continue
+        }
+        set arrival [expr {[$path arrival] * 1e9}]
+        if {![dict exists $found $edge] || ($side eq "max" ? $arrival > [dict get $found $edge]
+                                              : $arrival < [dict get $found $edge])} {
+          dict set found $edge $arrival
+        }
+      }
+      $paths finish
+    }
+    return $found
+  }
+
+  # Required time at an output's driver, from the worst path through it
+  # Vertex required times came out up to 50 ps later than report_checks on
+  # the same path, because of how they take CRPR, so each edge and side gets
+  # a path search of its own (about 0.1 s each).
+  proc required_ns {pin clock side} {
+    set arrivals [data_arrivals $pin $clock $side]
+    set found "-"
+    dict for {edge arrival} $arrivals {
+      set ends [sta::find_timing_paths -to [get_clocks $clock] -${edge}_through $pin \
+                  -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      foreach end $ends {
+        set slack [expr {[$end slack] * 1e9}]
+        if {$side eq "max"} {
+          set required [expr {$arrival + $slack}]
+          if {$found eq "-" || $required < $found} {
+            set found $required
+          }
+        } else {
+          set required [expr {$arrival - $slack}]
+          if {$found eq "-" || $required > $found} {
+            set found $required
+          }
+        }
+      }
+    }
+    return $found
+  }
+
+  set ports [open $ports_file w]
+  puts $ports "# Written by scripts/flat_timing.tcl, $mode at $corner, in ns from the $clock edge"
+  puts $ports "period\t[format %.4f [expr {[[sta::find_clock $clock] period] * 1e9}]]"
+  foreach instance $instances {
+    if {![dict exists $registers $instance]} {
+      error "no register clocked by $clock in $instance"
+    }
+    set entries [dict get $registers $instance]
+    set total 0.0
+    foreach entry $entries {
+      set total [expr {$total + [lindex $entry 1]}]
+    }
+    set mean [expr {$total / [llength $entries]}]
+    set ranked {}
+    foreach entry $entries {
+      lassign $entry name mid rising pin
+      if {$rising ne ""} {
+        lappend ranked [list [expr {abs($rising - $mean)}] $name $pin]
+      }
+    }
+    if {![llength $ranked]} {
+      error "$instance has no register on the rising edge of $clock"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset reference pin
+    puts $ports [format "reference\t%s\t%s\t%d\t%.4f\t%.4f\t%.4f" $instance $reference [llength $entries] $mean \
+                   [clock_edge_ns $pin $clock min] [clock_edge_ns $pin $clock max]]
+
+    # Take inputs at the cells they load and outputs at the cell driving them
+    set written 0
+    foreach port [get_pins $instance/*] {
+      set name [get_full_name $port]
+      set direction [get_property $port direction]
+      set net [sta::find_net $name]
+      set leaves {}
+      if {$net ne "NULL"} {
+        foreach leaf [get_pins -quiet -of_objects $net] {
+          if {[$leaf is_leaf] && [sta::pin_direction $leaf] eq ($direction eq "output" ? "output" : "input")} {
+            lappend leaves $leaf
+          }
+        }
+      }
+      set times [dict create late - early - setup - hold -]
+      foreach leaf $leaves {
+        set values [dict create]
+        foreach {key side} {late max early min} {
+          set arrivals [dict values [data_arrivals $leaf $clock $side]]
+          if {[llength $arrivals]} {
+            dict set values $key [tcl::mathfunc::$side {*}$arrivals]
+          }
+        }
+        if {$direction eq "output"} {
+          foreach {key side} {setup max hold min} {
+            set required [required_ns $leaf $clock $side]
+            if {$required ne "-"} {
+              dict set values $key $required
+            }
+          }
+        }
+        dict for {key value} $values {
+          set held [dict get $times $key]
+          if {$held eq "-" || ($key in {late hold} && $value > $held) || ($key in {early setup} && $value < $held)} {
+            dict set times $key $value
+          }
+        }
+      }
+      set fields {}
+      foreach key {late early setup hold} {
+        set value [dict get $times $key]
+        lappend fields [expr {$value eq "-" ? "-" : [format %.4f $value]}]
+      }
+      puts $ports [join [list port $instance [string range $name [string length $instance/] end] $direction \
+                           [llength $leaves] {*}$fields] "\t"]
+      incr written
+    }
+    puts "flat_timing: $tag, $instance, $written ports, reference $reference at [format %.3f $mean] ns mean"
+  }
+  close $ports
+  puts "flat_timing: $tag, engine port times written to $ports_file"
 }
 
 # Judge each check

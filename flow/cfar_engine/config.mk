@@ -14,6 +14,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
     cfar_engine_pkg.sv $(notdir $(wildcard $(PROJECT_ROOT)/rtl/engine_*.sv)) \
     sram_sp_256x32.sv sram_tp_256x32.sv clock_gate.sv cfar_engine.sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/cfar_engine.sdc
+export ENGINE_BUDGETS = $(PROJECT_ROOT)/constraints/cfar_engine_budgets.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # Macros, taken where the kit keeps them

@@ -16,7 +16,7 @@ lassign [find_sdc_file $stem.odb] stage sdc_file
 read_db $::env(RESULTS_DIR)/$stem.odb
 
 # Read the constraints
-set ::env(ENGINE_VIEWS) 1
+set ::env(ENGINE_VIEWS) $corner
 if { $stage >= 4 } {
   set ::clock_tree_built 1
 }
