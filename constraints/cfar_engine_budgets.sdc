@@ -45,3 +45,7 @@ set budget_shift_delays {
   reset {input {2.5 0.1}}
   scan {input {18.5 0.1} output {18.5 0.0}}
 }
+
+# In scan shift the engines' reset comes straight from the top's rst_n port,
+# which the tester holds inactive, so in place it has no clocked arrival
+set budget_shift_untimed {reset}

@@ -100,6 +100,15 @@ def read_budgets(path, mode):
     for group, direction, _ in groups:
         if "%s %s max" % (group, direction) not in budgets:
             raise ValueError("%s: %s has no delays for %s %s" % (path, table, group, direction))
+
+    # Groups that carry no clocked arrival in place in this mode
+    untimed = set()
+    if re.search(r"^\s*set\s+budget_%s_untimed\s+\{" % mode, text, re.M):
+        untimed = set(item for item in braced(text, "budget_%s_untimed" % mode, path) if isinstance(item, str))
+        unknown = untimed - set(group for group, _, _ in groups)
+        if unknown:
+            raise ValueError("%s: budget_%s_untimed names no group %s" % (path, mode, " ".join(sorted(unknown))))
+    budgets["untimed"] = untimed
     return budgets, groups
 
 
@@ -242,6 +251,10 @@ def main():
                     print("flat_budgets: %s %s at %s, %d untimed: %s%s" % (
                         instance, name, corner, len(untimed), " ".join(untimed[:6]), " ..." if len(untimed) > 6 else ""))
                 count = "%d of %d" % (len(values), len(matched))
+                if group in budgets["untimed"]:
+                    judge(instance, name, corner, count, "untimed in this mode" if not values else
+                          "%s is timed in this mode" % values[0][1], None, bound, not values)
+                    continue
                 if not values:
                     judge(instance, name, corner, count, "no timed port", None, bound, False)
                     continue
