@@ -73,6 +73,12 @@ set_port_budget $core 3.2 tgt_*
 
 # AHB-Lite slave on fclk, north edge
 set_port_budget $fabric 5.7 ahb_*
+if {[info exists ::env(SDC_SCAN_ENABLE_FREE)]} {
+    # Flow only: the inputs get 0.8 ns more. The address decode ahead of the
+    # read multiplexer is a long string of small cells, which sign-off's
+    # extraction read 0.6 ns slower than the flow's estimate.
+    set_input_delay {*}$fabric -max 6.5 [get_ports -filter "direction == input" ahb_*]
+}
 
 # Scan chains by clock domain
 # Chains 0 to 15 run through the engines and 16 to 18 through the top's core
