@@ -18,7 +18,8 @@ set budget_port_groups {
   result input {res_ready}
   result output {res_valid res_data* res_tag* res_count* res_last}
   reset input {rst_n}
-  scan input {scan_en test_mode scan_in*}
+  test input {scan_en test_mode}
+  scan input {scan_in*}
   scan output {scan_out*}
 }
 
@@ -28,12 +29,14 @@ set budget_port_groups {
 # up to about 1.5 mm of buffered wire, and setup. res_valid also sets the
 # enables of the result repeater's clock gates through two gates, so the
 # result outputs get 4.0 ns. The reset comes from the top's engine reset
-# register. The scan ports run from the top's south pins without a register:
-# the top's budget of 40% of the period there plus up to 2.5 ns of spine.
+# register, and so do scan_en and test_mode. The scan chain ports run from
+# the top's south pins without a register: the top's budget of 40% of the
+# period there plus up to 2.5 ns of spine.
 set budget_func_delays {
   dispatch {input {2.5 0.1} output {2.5 0.0}}
   result {input {2.5 0.1} output {4.0 0.0}}
   reset {input {2.5 0.1}}
+  test {input {2.5 0.1}}
   scan {input {5.4 0.1} output {5.4 0.0}}
 }
 
@@ -43,9 +46,12 @@ set budget_shift_delays {
   dispatch {input {2.5 0.1} output {2.5 0.0}}
   result {input {2.5 0.1} output {4.0 0.0}}
   reset {input {2.5 0.1}}
+  test {input {2.5 0.1}}
   scan {input {18.5 0.1} output {18.5 0.0}}
 }
 
-# In scan shift the engines' reset comes straight from the top's rst_n port,
-# which the tester holds inactive, so in place it has no clocked arrival
-set budget_shift_untimed {reset}
+# Groups with no clocked arrival in place. scan_en and test_mode are held by
+# case analysis in both modes, and in scan shift the engines' reset comes
+# straight from the top's rst_n port, which the tester holds inactive.
+set budget_func_untimed {test}
+set budget_shift_untimed {reset test}
