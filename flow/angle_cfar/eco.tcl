@@ -74,24 +74,99 @@ proc ::eco_sinks { net } {
   return $sinks
 }
 
-# The window
-set pins {}
+# Balance the trunk's two halves
+# The routed north half (u_engine2, u_engine3 and the top's taps 2 and 3)
+# came out up to 0.12 ns later than the south half, which the placement
+# estimate of the clock tree stage does not see. Whole trunk stages go in
+# front of the earlier half, as many as bring it nearest the later one.
+proc ::engine_pins { } {
+  set pins {}
+  foreach index {0 1 2 3} {
+    lappend pins [::eco_arrival u_engine$index/clk]
+  }
+  return $pins
+}
+set pins [::engine_pins]
+set south [expr { ([lindex $pins 0] + [lindex $pins 1]) / 2.0 }]
+set north [expr { ([lindex $pins 2] + [lindex $pins 3]) / 2.0 }]
+set stage [expr { [::eco_arrival clock_half0_buffer_1/X] - [::eco_arrival clock_half0_buffer_0/X] }]
+set stages [expr { int(round(abs($north - $south) / $stage)) }]
+set early_half [expr { $north > $south ? 0 : 1 }]
+puts [format "eco: engine clock pins %s ns, south half %.3f ns, north half %.3f ns, one trunk stage %.3f ns" \
+  [join [lmap value $pins { format %.3f $value }] " "] $south $north $stage]
+
+# Fillers go first, to leave room for new cells and diodes
+remove_fillers
+global_route -start_incremental
+set touched {}
+set trunk_master [[$block findInst clock_half0_buffer_0] getMaster]
+set added {}
+
+# The trunk is held against changes: free it for the new stages
+set held {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "cfar_engine" } {
-    lappend pins [::eco_arrival [$inst getName]/clk]
+  if { [string match clock_* [$inst getName]] && [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net isDoNotTouch] } {
+        $net setDoNotTouch 0
+        lappend held $net
+      }
+    }
   }
 }
-if { [llength $pins] != 4 } {
-  error "eco: [llength $pins] engine clock pins, expected 4"
+for { set index 0 } { $index < $stages } { incr index } {
+  set first [$block findInst clock_half${early_half}_buffer_0]
+  set input [[$first findITerm A] getNet]
+  lassign [$first getLocation] x y
+  set name clock_half${early_half}_eco$index
+  insert_buffer -buffer_cell [$trunk_master getName] -load_pins [get_pins clock_half${early_half}_buffer_0/A] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] -buffer_name $name -net_name $name
+  lappend touched [$input getName]
+  lappend added {*}[lmap inst [$block getInsts] { expr { [string match ${name}* [$inst getName]] ? $inst : [continue] } }]
 }
+if { [llength $added] } {
+  # Legalise the new stages alone: every other cell keeps its place
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [lsearch -exact $touched [$net getName]] < 0 } {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  set pins [::engine_pins]
+}
+foreach object [concat $held $added] {
+  $object setDoNotTouch 1
+}
+puts [format "eco: %d trunk stage(s) in front of half %d, engine clock pins now %s ns" $stages $early_half \
+  [join [lmap value $pins { format %.3f $value }] " "]]
+
+# The window
 set target [expr { [tcl::mathop::+ {*}$pins] / 4.0 + $::env(ECO_ENGINE_LATENCY) }]
 set low [expr { $target - $window + $margin }]
 set high [expr { $target + $window - $margin }]
 puts [format "eco: engine clock pins %s ns, engine register mean %.3f ns, top sinks wanted in %.3f to %.3f ns" \
   [join [lmap value $pins { format %.3f $value }] " "] $target $low $high]
 
-# Find the late gates and the level above each
-set moves {}
+# Find the late gates and the level above each, latest first. A net takes
+# moved gates only up to the fanout limit of its driver.
+set max_fanout 8
+set candidates {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne $gate_master_name } {
     continue
@@ -132,6 +207,21 @@ foreach inst [$block getInsts] {
       [$inst getName] [llength $sinks] $earliest $latest $saved]
     continue
   }
+  lappend candidates [list $latest $inst $earliest $sinks $clock_iterm $parent $grand $saved]
+}
+set moved {}
+set moves {}
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  lassign $candidate latest inst earliest sinks clock_iterm parent grand saved
+  set loads [llength [lmap iterm [$grand getITerms] { expr { [$iterm isInputSignal] && \
+    [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" ? 1 : [continue] } }]]
+  set count [expr { [dict exists $moved [$grand getName]] ? [dict get $moved [$grand getName]] : 0 }]
+  if { $loads + $count >= $max_fanout } {
+    puts [format "eco: %s, %d registers %.3f to %.3f ns, left: %s already drives %d pins" \
+      [$inst getName] [llength $sinks] $earliest $latest [$grand getName] [expr { $loads + $count }]]
+    continue
+  }
+  dict incr moved [$grand getName]
   puts [format "eco: %s, %d registers %.3f to %.3f ns, moves from %s to %s, about %.3f ns earlier" \
     [$inst getName] [llength $sinks] $earliest $latest [$parent getName] [$grand getName] $saved]
   lappend moves [list $clock_iterm $parent $grand]
@@ -142,9 +232,6 @@ if { ![llength $moves] } {
 
 # Move the gates' clock pins and reroute the nets that they leave and join.
 # The fillers make room for any diode that the antenna repair adds.
-remove_fillers
-global_route -start_incremental
-set touched {}
 foreach move $moves {
   lassign $move clock_iterm parent grand
   $clock_iterm disconnect
