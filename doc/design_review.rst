@@ -217,13 +217,14 @@ them has had an independent review yet.
        power-on state, a simulator's edge-triggered model of the asynchronous
        clear left a closed bank uncleared when its reset net started low.
      - Bench run ``reset_sweep`` from a random start state.
-   * - The engines' clock pins are budgeted at 2.6 ns from ``clk``, not
+   * - The engines' clock pins are budgeted at 2.7 ns from ``clk``, not
        2.4 ns. The other rows of the clock latency budget stand.
      - The top's own leaves, behind clock gates split by area, are reached
        at about 3.6 ns, so the engines' pins must sit at about 2.55 ns for
-       their mean register arrival to meet them (specification, Clocks and
-       resets). Insertion delay and skew are unchanged by where the pins
-       lie.
+       their mean register arrival to meet them, and the top's ECO adds a
+       trunk stage in front of the earlier half of the trunk (specification,
+       Clocks and resets). Insertion delay and skew are unchanged by where
+       the pins lie.
      - Every row of the budget in the own clock report (``make
        checks-clocks``), at the slow corner.
    * - The partition's clock-latency budget is stated once, with its
@@ -249,3 +250,12 @@ them has had an independent review yet.
      - Synthesis meets the estimates (17,281 and 9,204 cells). Timing
        repair, tie cells, the clock tree and hold repair add the rest.
      - The placed cell count (``make checks-cells``).
+   * - The engine's result outputs are budgeted at 4.0 ns and its scan
+       chain ports at 5.4 ns (18.5 ns in scan shift), not 2.5 ns.
+     - ``res_valid`` sets the enables of the result repeater's clock gates
+       through two gates, which took up to 3.16 ns in place. The scan chain
+       ports run from the top's south pins without a register, so they see
+       the top's own budget of 40% of the period plus up to 2.5 ns of spine.
+       The engine's port registers need about 1 ns of what is left.
+     - The per-instance budget report (``make checks-budgets``) in both
+       modes.

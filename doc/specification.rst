@@ -187,7 +187,7 @@ port, and so are the near ones.
    * - Segment
      - Budget
    * - ``clk`` port to each engine's clock pin
-     - 2.6 ns, the four pins within 0.1 ns of each other
+     - 2.7 ns, the four pins within 0.1 ns of each other
    * - engine clock pin to its registers and SRAMs
      - 1.2 ns to the latest, spread at most 0.25 ns
    * - ``clk`` port to every top register and SRAM clock pin
@@ -197,17 +197,19 @@ The worst spread between any two sinks of the core domain is then
 0.1 + 0.25 = 0.35 ns inside the engines, and the top's sinks lie within
 0.15 ns of a mean that sits inside that spread, so the skew stays under
 0.5 ns against the 0.6 ns limit. The largest insertion delay is about
-2.6 + 1.2 = 3.8 ns against 5.1 ns. SRAM clock pins are balanced with the
+2.7 + 1.2 = 3.9 ns against 5.1 ns. SRAM clock pins are balanced with the
 registers and never hang on a separate macro tree.
 
 The first plan put the engines' clock pins at 2.4 ns. The top's own
 registers sit behind clock gates that are split by area, and their leaves
 are reached at about 3.6 to 3.7 ns, so the engines' pins must arrive where
 the engines' mean register arrival (about 1.06 ns after the pin) meets
-them. That puts the pins at 2.5 to 2.6 ns in the built tree. Moving the
-row to 2.6 ns keeps every other row and both limits, because the insertion
-delay and the skew follow from the top's sinks and the engine's own
-spread, not from where the pins lie.
+them. The routed trunk's north half also comes out up to 0.12 ns later
+than the placement estimate shows, and the top's ECO adds a trunk stage in
+front of the earlier half to bring the pins together. That puts the pins at
+2.5 to 2.65 ns in the built tree. Moving the row to 2.7 ns keeps every other
+row and both limits, because the insertion delay and the skew follow from
+the top's sinks and the engine's own spread, not from where the pins lie.
 
 Every engine instance has the same clock-latency budget, because one
 partition constraint set serves all four. The budget is 1.2 ns from the

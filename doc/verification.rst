@@ -107,15 +107,35 @@ clock window ECO, on the engine of E5 after its ECO, are in
        most engine nets have none.
    * - Clock report, ``scripts/flat_clock_report.py``
      - The flat session's arrivals at every register and SRAM clock pin
-       of the core domain, against the limits of the specification (Clocks
-       and resets). Insertion delay is at most 5.1 ns and skew over every
-       sink at most 0.6 ns. The engine pins lie within 0.1 ns, each
+       of the core domain at the slow, typical and fast corners, against
+       every row of the clock latency budget at the slow corner
+       (specification, Clocks and resets). Insertion delay is at most
+       5.1 ns and skew over every sink at most 0.6 ns. Each engine pin lies
+       at most 2.7 ns from ``clk`` and the four within 0.1 ns, each
        engine's spread is at most 0.25 ns and its pin to latest sink at
        most 1.2 ns, and every top sink is within 0.15 ns of the mean engine
-       register arrival. Arrivals are judged without the derates, insertion
-       delay with them.
-     - One top register clocked 1 ns later, and one engine register
-       0.2 ns later.
+       register arrival. At every corner, each instance's mean and latest
+       arrival after its pin agree within 0.02 ns with what the engine's
+       view step recorded. Arrivals are judged without the derates,
+       insertion delay with them.
+     - One top register clocked 1 ns later, one engine register 0.2 ns
+       later, and the view's recorded mean 0.1 ns later.
+   * - Partition budgets, ``scripts/flat_budgets.py``
+     - For each engine instance, port group and mode, the in-place delay
+       outside the engine, counted from the instance's mean register clock
+       arrival as the budget counts it, against the partition budgets
+       (setup figures at the slow corner, hold figures at the fast), and
+       each instance's clock latency and spread. A group that matches no
+       port, or has no timed port where one is expected, fails.
+     - The dispatch inputs' budget cut to 0.5 ns, and a dispatch pattern
+       that matches no port.
+   * - Cell count, ``scripts/cell_count.py``
+     - Placed cells of each level and over all levels from the routed
+       databases, by kind (logic, clock tree, hold and repair buffers, tie,
+       antenna, fill), beside the synthesized counts. A cell that fits no
+       kind, a missing database or a cut netlist fails.
+     - The two levels' databases swapped, and the engine's synthesized
+       netlist cut in half.
    * - Hold buffers, ``scripts/hold_buffers.py``
      - Delay cells inserted for hold, counted in each level's database and
        in its logs, under 10% of standard-cell area at each level and in
@@ -141,6 +161,14 @@ clock window ECO, on the engine of E5 after its ECO, are in
      - Icarus, 2,000 cycles after reset with traffic: no control output
        unknown.
      - An RTL copy whose ``gth_rd_credit`` register has lost its reset.
+   * - Register crossing resets, ``tests/cfg_sync_reset_tb.sv``
+     - ``frst_n`` asserted in every ``fclk`` cycle of a register crossing
+       and ``rst_n`` in every ``clk`` cycle of a status crossing, at four
+       points in the cycle, at the 14.285 ns ``fclk`` and again at 40 ns
+       with ``rst_n`` held 2 ``fclk`` cycles: every copy is a whole old,
+       new or reset value, and the guard and training pair stays legal
+       (``make cfg-sync-reset``, in CI).
+     - Four broken copies of ``cfg_sync`` (``make cfg-sync-reset-bad``).
    * - Scan shift, ``scripts/scan_shift.sh``
      - Random patterns through every chain of both final netlists, at the
        engine alone and at the top through its chain ports into each

@@ -245,7 +245,7 @@ checks-bad-cells:
 # Engine view clock files and the clock report's limits
 CHECKS_ENGINE_VIEWS ?= build/cfar_engine/views
 CHECKS_VIEW_CLOCK = $(CHECKS_ENGINE_VIEWS)/cfar_engine_clock_$(firstword $(subst _, ,$(1))).txt
-CHECKS_CLOCK_LIMITS = --max-insertion 5.1 --max-skew 0.6 --max-engine-pin 2.6 --engine-pin-window 0.1 \
+CHECKS_CLOCK_LIMITS = --max-insertion 5.1 --max-skew 0.6 --max-engine-pin 2.7 --engine-pin-window 0.1 \
   --top-window 0.15 --budgets constraints/cfar_engine_budgets.sdc --view-tolerance 0.02
 
 # Partition budgets at every engine instance in each mode, from the flat
