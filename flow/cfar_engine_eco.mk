@@ -7,6 +7,13 @@ ENGINE_ECO_VARIANT = eco
 ENGINE_ECO_DIR = $(ENGINE_WORK)/eco
 ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/ihp-sg13g2/cfar_engine/$(ENGINE_ECO_VARIANT)
 ENGINE_ECO_BUFFER ?= sg13g2_buf_4
+# SRAM inputs whose hold slack at the fast corner, on the flow's nominal
+# parasitics, is under the target get a delay cell where their setup slack
+# at the slow corner allows it. Sign-off's fast corner reads 0.88 of the
+# nominal capacitance and the SRAMs' fast views are at -55 C.
+ENGINE_ECO_HOLD_CELL ?= sg13g2_dlygate4sd3_1
+ENGINE_ECO_HOLD_TARGET ?= 0.06
+ENGINE_ECO_HOLD_SETUP ?= 1.5
 
 ENGINE_ECO_ORFS = $(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ECO_VARIANT)
 
@@ -18,11 +25,14 @@ engine-eco:
 	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_ECO_DIR)/start.odb
 	cp $(ENGINE_RESULTS)/6_final.def $(ENGINE_ECO_DIR)/start.def
 	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_DIR)/start.sdc
+	cp $(ENGINE_RESULTS)/6_final.spef $(ENGINE_ECO_DIR)/start.spef
 
 	@echo "engine-eco: buffer, legalise, reroute, fill"
 	$(ENGINE_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/cfar_engine/eco.tcl) RUN_LOG_NAME_STEM=eco \
 	  ECO_START=$(abspath $(ENGINE_ECO_DIR)/start.odb) ECO_SDC=$(abspath $(ENGINE_ECO_DIR)/start.sdc) \
-	  ECO_BUFFER_CELL=$(ENGINE_ECO_BUFFER)
+	  ECO_BUFFER_CELL=$(ENGINE_ECO_BUFFER) ECO_SPEF=$(abspath $(ENGINE_ECO_DIR)/start.spef) \
+	  ECO_HOLD_CELL=$(ENGINE_ECO_HOLD_CELL) ECO_HOLD_TARGET=$(ENGINE_ECO_HOLD_TARGET) \
+	  ECO_HOLD_SETUP=$(ENGINE_ECO_HOLD_SETUP)
 	test -f $(ENGINE_ECO_RESULTS)/6_1_fill.odb
 
 	@echo "engine-eco: final report, netlist and GDS"

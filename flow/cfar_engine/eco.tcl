@@ -10,6 +10,7 @@ read_sdc $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
+read_spef $::env(ECO_SPEF)
 
 set block [ord::get_db_block]
 set max_fanout 8
@@ -91,6 +92,48 @@ foreach entry $overloaded {
   }
   lappend touched $net_name
 }
+
+# Delay the SRAM inputs that are short of hold
+# Timed on the routed engine before any change, so the fanout buffers
+# above do not count. Each delay cell sits beside its pin.
+set hold_target $::env(ECO_HOLD_TARGET)
+set hold_setup $::env(ECO_HOLD_SETUP)
+set short {}
+foreach inst [$block getInsts] {
+  if { ![string match RM_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if { $hold eq "" || $hold > 1e6 || $hold >= $hold_target } {
+      continue
+    }
+    if { $setup eq "" || $setup < $hold_setup } {
+      puts [format "eco: %s, hold %.3f ns, left: setup %s ns leaves no room" $name $hold $setup]
+      continue
+    }
+    lappend short [list $name $hold $setup $iterm]
+  }
+}
+foreach entry $short {
+  lassign $entry name hold setup iterm
+  set net_name [[$iterm getNet] getName]
+  lassign [$iterm getAvgXY] - x y
+  set buffer [insert_buffer -net [get_nets $net_name] -load_pins [get_pins $name] \
+    -buffer_cell $::env(ECO_HOLD_CELL) -buffer_name eco_hold_ -net_name eco_hold_net_ \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]]
+  set buffer_name [get_full_name $buffer]
+  lappend added $buffer_name
+  lappend touched $net_name [[[[$block findInst $buffer_name] findITerm X] getNet] getName]
+  puts [format "eco: %s, hold %.3f ns, setup %.3f ns, gets %s" $name $hold $setup $buffer_name]
+}
+puts "eco: [llength $short] SRAM input(s) delayed for hold"
 
 # Legalise only the new cells
 set held {}
