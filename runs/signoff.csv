@@ -1,18 +1,18 @@
 name,figure,value
 angle_cfar,bench_cycles_per_cell,256.2
-angle_cfar,cell_area_um2,353601
+angle_cfar,cell_area_um2,350965
 angle_cfar,core_area_um2,5.50669e+06
 angle_cfar,die_area_um2,5.61073e+06
-angle_cfar,excepted_endpoints,6200
+angle_cfar,excepted_endpoints,6172
 angle_cfar,exceptions,16
-angle_cfar,hold_slack_ns,0.031253
+angle_cfar,hold_slack_ns,0.044822
 angle_cfar,max_delays_ns,23.142
 angle_cfar,period_ns,7.142
-angle_cfar,power_mw,114.596
-angle_cfar,setup_slack_ns,0.205159
+angle_cfar,power_mw,114.382
+angle_cfar,setup_slack_ns,0.093968
 angle_cfar,synth_cells,9204
-angle_cfar,timed_endpoints,19775
-angle_cfar,wire_length_um,1.80035e+06
+angle_cfar,timed_endpoints,19764
+angle_cfar,wire_length_um,1.79038e+06
 cfar_engine,bench_cycles_per_cell,256.2
 cfar_engine,cell_area_um2,424760
 cfar_engine,core_area_um2,969782
