@@ -9,8 +9,9 @@ The RTL is frozen at commit 5551111. Runs E5 and R2 and all later ones use
 it. ``signoff.csv`` holds the figures of the last recorded sign-off run of
 each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
 ``e3_engine_resized``, ``t1_top_first_place``, ``t5_top_route``,
-``r2_top_resized_engine``, ``r3_top_antenna_stall`` and
-``r4_top_split_gates``; excerpts of reports are in ``excerpts/``.
+``r2_top_resized_engine``, ``r3_top_antenna_stall``,
+``r4_top_split_gates`` and ``r5_release``; excerpts of reports are in
+``excerpts/``.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,41 @@ each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
      - 0
      - 0 (router)
      - 353,601 um2 of cells; 15,122 cells (one diode added)
+   * - R5a
+     - top
+     - final and ECO in a scratch folder, balance aimed at the engines'
+       mean, on views rewritten from E5 ECO
+     - -0.248 (sign-off, ``ahb_addr[11]``)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+   * - R5b
+     - top
+     - as R5a with 0.8 ns more on the AHB inputs in the flow, ECO with
+       balanced trunk halves
+     - +0.015 (sign-off timing only)
+     - 0
+     - +0.037 (sign-off timing only)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - E6 ECO
+     - engine
+     - clean rebuild, ECO (two SRAM inputs delayed), sign-off
+     - +0.077 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0
+     - 0
+     - 424,659 um2; 21,022 cells
+   * - R5 ECO
+     - top
+     - clean rebuild, ECO (nothing to move), sign-off
+     - +0.094 (sign-off, +0.077 flat over both levels)
+     - 0
+     - +0.045 (sign-off and flat)
+     - 0
+     - 0
+     - 350,965 um2; 14,996 cells
