@@ -103,9 +103,10 @@ column says where the test or run stands today.
        the mean engine register arrival, for 0.35 ns at worst.
      - The clock report from the routed databases, per instance and per SRAM
        group, at every corner.
-     - passes: engine pins 0.065 ns apart, spread 0.238 ns and 1.146 ns
-       to the latest sink in each engine, top sinks within 0.140 ns, skew
-       0.324 ns (own clock report on R4 ECO)
+     - passed on R4 ECO (spread 0.238 ns, top sinks within 0.140 ns, skew
+       0.324 ns). Missed on R5 ECO: engine pins 0.078 ns apart and skew
+       0.356 ns, but a spread of 0.279 ns in each engine and one top sink
+       0.155 ns early (own clock report)
    * - DR-9
      - A top grid on TopMetal2 alone never crosses the horizontal Metal1
        rails or the turned SRAMs' supply pins, so most spine rows and all
@@ -226,7 +227,8 @@ them has had an independent review yet.
        Clocks and resets). Insertion delay and skew are unchanged by where
        the pins lie.
      - Every row of the budget in the own clock report (``make
-       checks-clocks``), at the slow corner.
+       checks-clocks``), at the slow corner: pins at 2.514 to 2.592 ns on
+       R5 ECO.
    * - The partition's clock-latency budget is stated once, with its
        conditions: 1.2 ns from ``clk`` to the latest sink at the slow
        corner, without derates, at the 0.06 ns transition of the top's

@@ -1,15 +1,23 @@
 Integration notes
 =================
 
-``angle_cfar`` is delivered as a hard macro for the SoC's floorplan. You get
-its layout, abstract, timing views, netlist, parasitics and constraints, and
-those of its engine partition ``cfar_engine``, from ``make handoff`` into
-``build/handoff/``. The ports, registers and protocols are in the interface
-description. This document covers what you need to place the block, connect
-it and close timing around it.
+``angle_cfar`` is a hard macro of 1738.08 x 3228.12 um in IHP SG13G2. It
+takes range-Doppler detections, gathers each one's angle spectrum from your
+spectrum memory and returns target records, with four copies of its engine
+partition ``cfar_engine`` inside. Its ports, registers and protocols are in
+the interface description. This guide tells you how to place it, feed it,
+clock it, connect it and close timing around it.
 
 Views
 -----
+
+``make handoff`` writes the hand-off of both levels into ``build/handoff/``,
+one folder for each level and one for the reports. The LEF abstract and the
+Liberty views are written again from the signed-off databases every time, one
+corner to a session, with no driving cell on the clock ports. The GDS,
+netlists and parasitics are those that sign-off judged. ``manifest.txt``
+lists every file with its size and source. The target stops without copying
+anything if a view is missing, and names each one.
 
 .. list-table::
    :header-rows: 1
@@ -29,46 +37,133 @@ Views
    * - Netlist
      - ``angle_cfar.v``
      - ``cfar_engine.v``
-   * - Parasitics
-     - ``angle_cfar_{slow,fast}.spef``
-     - ``cfar_engine_{slow,fast}.spef``
-   * - Constraints
+   * - Parasitics, one file a corner
+     - ``angle_cfar_{slow,typ,fast}.spef``
+     - ``cfar_engine_{slow,typ,fast}.spef``
+   * - Constraints of each mode
      - ``angle_cfar_func.sdc``, ``angle_cfar_shift.sdc``
-     - ``cfar_engine.sdc``
+     - ``cfar_engine.sdc`` with ``cfar_engine_budgets.sdc``
+   * - Constraints as sign-off resolved them
+     - ``effective/angle_cfar_{func,shift}_CORNER.sdc``
+     - ``effective/cfar_engine_{func,shift}_CORNER.sdc``
+   * - Clock arrivals inside the partition
+     -
+     - ``cfar_engine_clock_{slow,typ,fast}.txt``
 
-The corners are the kit's ``slow_1p08V_125C`` for setup, ``typ_1p20V_25C``,
-and ``fast_1p32V_m40C`` for hold. The SRAMs are characterised by the kit at
--55 C for the fast corner, so their fast views are used as they are. Each
-Liberty view was written in a session with only its own corner loaded.
+The reports folder holds the clock report and the per-instance budget
+report. The corners are the kit's ``slow_1p08V_125C`` for setup,
+``typ_1p20V_25C``, and ``fast_1p32V_m40C`` for hold. The SRAMs are
+characterised by the kit at -55 C for the fast corner, so their fast views
+are used as they are. The slow and fast parasitics are sign-off's extraction
+with the capacitance scaled by 1.12 and 0.88, since the kit's extraction
+rules are nominal only.
 
-Placement and pins
-------------------
+The SDCs read ``at_mean_arrival`` from the sign-off tool's helper
+(``/opt/signoff/sdc.tcl``), which points each port budget at the register
+nearest the mean clock arrival. If you do not have that helper, use the
+resolved constraints in ``effective/``, which name the reference register of
+each port.
 
-The block is a rectangle of about 2:1 with the clock port ``clk`` and
-``rst_n`` at its southwest corner, where the SoC's clock generator should sit.
-The descriptor and gather interfaces are on the west edge, the target output,
-the AHB-Lite slave, ``fclk`` and ``frst_n`` on the north edge, and the scan
-ports on the south edge. Signals inside use Metal1 to TopMetal1. TopMetal2
-carries only the block's power straps, so you can join your grid to them from
-above and route no signal of yours on TopMetal2 across the block.
+Pin map
+-------
 
-The static IR drop was judged with the block fed over every TopMetal2
-strap pin, as sign-off takes a block's supply pins. The top's sign-off of
-run R4 ECO read 0.039% on ``VDD`` and 0.043% on ``VSS``, and the engine's
-sign-off of E5 ECO read 0.034% and 0.044%, against 3% for both levels
-together. Join every strap, or repeat
-the analysis with the feed points that your grid gives.
+Every signal pin is on Metal2 (north and south edges) or Metal3 (west edge).
+The east edge has no signal pin. Positions are the pin centres along the
+edge, from the south-west corner.
 
-Clocks and budgets
-------------------
+.. list-table::
+   :header-rows: 1
 
-The block owns its clock tree from the ``clk`` port to every register and SRAM
-clock pin, in both levels. The insertion delay from the port is at most
-5.1 ns and the skew at most 0.6 ns, so balance your side to the block's
-latency from its Liberty view. ``fclk`` is asynchronous to ``clk``.
+   * - Edge
+     - Interface
+     - Pins
+     - Position (um)
+   * - south
+     - ``clk``, ``rst_n``
+     - 2
+     - 139.7, 168.5
+   * - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 42
+     - 174 to 427
+   * - west
+     - ``desc_`` (descriptor input)
+     - 34
+     - 660 to 688
+   * - west
+     - ``gth_req_``, ``gth_rd_`` (spectrum memory)
+     - 51
+     - 1285 to 1328
+   * - north
+     - ``tgt_`` (target output)
+     - 67
+     - 134 to 197
+   * - north
+     - ``ahb_``, ``fclk``, ``frst_n`` (register slave)
+     - 88
+     - 203 to 428
+
+The block's signals use Metal1 to TopMetal1. TopMetal2 carries only its
+power straps, so you join your grid to them from above and route none of
+your signals across the block.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 10 um wide and 30 um
+apart, alternating across the whole die, with pins at both the west and the
+east edge. Join every strap to your grid. The block has no other supply
+pins, and both levels are on the one 1.2 V supply.
+
+The static IR drop was judged with the block fed over every strap pin, as
+sign-off takes a block's supply pins. In run R5 the top read 0.047% on
+``VDD`` and 0.038% on ``VSS``, and the engine of E6 0.034% and 0.035%, or
+0.081% and 0.073% for both levels together against 3%. If your grid feeds
+fewer straps, repeat the analysis with the feed points that it gives.
+
+Clocks
+------
+
+The block owns its clock tree from the ``clk`` port to every register and
+SRAM clock pin in both levels. ``fclk`` clocks only the AHB slave and its
+side of the register handshake, and is asynchronous to ``clk``.
+
+.. list-table:: Clock insertion delay from the ``clk`` port in run R5, without derates (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest sink
+     - Mean engine register arrival
+     - Latest sink
+   * - slow_1p08V_125C
+     - 3.421
+     - 3.615
+     - 3.778
+   * - typ_1p20V_25C
+     - 2.207
+     - 2.336
+     - 2.444
+   * - fast_1p32V_m40C
+     - 1.555
+     - 1.640
+     - 1.713
+
+Balance your clock to the mean engine register arrival, which every port
+budget counts from. The clock report in the hand-off gives the figures per
+engine instance and SRAM group. The port arcs of the Liberty views carry the
+block's clock latency, so you time the ports from them directly. The
+``min_clock_tree_path`` and ``max_clock_tree_path`` attributes of ``clk`` in
+the top's views are the earliest and latest register arrival without
+derates, measured by the view writer, because the timing model writer took
+them through the engines' clock pins and gave a minimum above the maximum.
+
+Port budgets
+------------
 
 Each interface has a port budget, counted from the mean clock arrival at the
-block's registers. Your logic gets the rest of the period.
+block's registers. The budget is the part of the period that the block
+takes, and your logic gets the rest. Both directions of an interface carry
+the same budget.
 
 .. list-table::
    :header-rows: 1
@@ -78,39 +173,120 @@ block's registers. Your logic gets the rest of the period.
      - Reason
    * - ``desc_``
      - 2.5 ns in and out
-     - the upstream detector adjoins
+     - The upstream detector adjoins the west edge, so its wire is short and
+       it keeps the larger part of the period for its own output logic.
    * - ``gth_req_``, ``gth_rd_``
      - 3.9 ns in and out
-     - the spectrum memory sits across the die
+     - The spectrum memory sits across the die, and its wire needs most of
+       the other half of the period.
    * - ``tgt_``
      - 3.2 ns in and out
-     - 
+     - The record consumer is near the north edge. Your side gets 3.9 ns for
+       its capture register and a short wire, and the block needs 3.2 ns
+       from its merger registers to the north pins.
    * - ``ahb_``
      - 5.7 ns of the 14.285 ns ``fclk`` period
-     - 
-   * - others
-     - 40% of the period
-     - 
+     - The slave answers with no wait state, so the address decode and the
+       read multiplexer sit inside the block. Your interconnect keeps
+       8.6 ns for its own decode and multiplexer.
+   * - ``scan_``, ``test_mode``, ``frst_n``
+     - 40% of the period of their clock
+     - Scan ports go to a tester through your test logic, and ``frst_n`` is
+       released by your reset logic on an ``fclk`` edge.
 
-``rst_n`` is asynchronous and synchronised inside. ``frst_n`` must be released
-on an ``fclk`` edge, like the AHB reset it is, and is timed by recovery and
-removal against ``fclk``.
+``rst_n`` is asynchronous and reaches only the block's reset synchroniser,
+so it has no budget. Its paths are bounded by one core period.
+
+Partition budgets
+-----------------
+
+The four engines share one set of budgets, which ``cfar_engine_budgets.sdc``
+holds for both the partition's constraints and the top's flat check. Port
+budgets count from the engine's mean register clock arrival. Every engine
+input comes from a repeater register in the spine and every output goes to
+one, so 2.5 ns covers the top's clock-to-output, up to about 1.5 mm of
+buffered wire, and setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Budget
+   * - dispatch
+     - ``disp_`` inputs, ``disp_ready``
+     - 2.5 ns in and out, 0.1 ns least input delay
+   * - result
+     - ``res_`` outputs, ``res_ready``
+     - 2.5 ns in and out, 0.1 ns least input delay
+   * - reset
+     - ``rst_n``, from the top's engine reset register
+     - 2.5 ns, checked by recovery and removal
+   * - scan
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - 2.5 ns in and out
+   * - clock latency
+     - ``clk`` pin to the latest register or SRAM clock pin
+     - 1.2 ns at the slow corner without derates, spread at most 0.25 ns,
+       with ``clk`` driven by ``sg13g2_buf_16``
+
+``make checks-budgets`` reports each instance's in-place figure against
+these budgets in both modes, from the flat timing sessions. In run R5 every
+figure is met except one: ``disp_wr_addr[4]`` of ``u_engine0`` arrives
+0.071 ns after the engine's reference register at the fast corner, against
+a least input delay of 0.1 ns. Flat hold over both levels still passes
+(+0.045 ns at the fast corner), so the engine's own margin covers it, but
+the budget is not met.
+
+Resets
+------
+
+``rst_n`` resets the core and ``frst_n`` the register slave. Both are
+asserted asynchronously. ``rst_n`` must be low for at least 4 ``clk`` cycles
+and 2 ``fclk`` cycles, and ``frst_n`` for at least 2 ``fclk`` cycles.
+``frst_n`` must be released on an ``fclk`` edge, like the AHB reset that it
+is, and is timed by recovery and removal against ``fclk``. The core leaves
+reset three ``clk`` edges after ``rst_n`` rises. What each reset clears, and
+what a reset of one domain alone does, is in the interface description
+(Resets). Your spectrum memory must be reset by the same ``rst_n``.
 
 Spectrum memory
 ---------------
 
-The spectrum memory must follow the gather protocol of the interface
-description. It must be reset by the same ``rst_n``, must drop its credits,
-accepted requests and unsent words in reset, and must hold ``gth_req_ready``
-low until it can count credits again. The block's port register takes a word
-in the cycle it arrives, so the memory needs no ready. With 16 credits the
-memory can take up to nine cycles of its own latency before the block's rate
-of one word a cycle falls.
+Your spectrum memory must follow the gather protocol of the interface
+description. It must drop its credits, accepted requests and unsent words in
+reset, and must hold ``gth_req_ready`` low until it can count credits
+again. The block grants its 16 starting credits only after it has sampled
+``gth_req_ready`` high. The block's port register takes a word in the cycle
+in which it arrives, so the memory needs no ready. With 16 credits the memory
+can take up to nine cycles of its own latency before the block's rate of one
+word a cycle falls.
 
 Test
 ----
 
-``scan_en`` and ``test_mode`` are 0 in the functional mode. In scan shift both
-are 1, both clocks run at 25 MHz, and ``rst_n`` and ``frst_n`` must be held
-inactive. There are 20 chains. Chains 0 to 15 run through the engines, chains
-16 to 18 hold the top's core registers and chain 19 its fabric registers.
+``scan_en`` and ``test_mode`` are 0 in the functional mode. In scan shift
+both are 1, both clocks run at 25 MHz, and ``rst_n`` and ``frst_n`` must be
+held inactive. In test mode the reset nets behind the synchroniser and
+behind each engine's reset register come straight from the reset ports, so
+shifting never resets a register. There are 20 chains: chains 0 to 15 run
+through the engines (engine *e* carries chains 4\ *e* to 4\ *e* + 3),
+chains 16 to 18 hold the top's core registers and chain 19 its fabric
+registers. The chain lengths are in the scan report of ``make checks-scan``.
+
+What was not run or is estimated
+--------------------------------
+
+* The IR figure assumes every TopMetal2 strap pin is fed.
+* In run R5 the own clock report misses two rows of the clock budget: the
+  spread inside each engine is 0.279 ns against 0.25 ns, and one top
+  register (``u_disp_rep0.out_wr_data[3]``) arrives 0.155 ns before the
+  mean engine register arrival against 0.15 ns. The skew over every sink,
+  0.356 ns, meets its 0.6 ns limit.
+* The SRAMs' fast views are at -55 C, not -40 C, and their models are the
+  kit's.
+* Sign-off's crossing check searches the functional mode only. The scan
+  shift simulation covers the reset bypass in shift mode.
+* The clock tree paths of ``clk`` in the top's views leave out the SRAM
+  clock pins, which the clock report covers.
+* No simulation with back-annotated delays was run, and no silicon exists.

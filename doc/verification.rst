@@ -89,9 +89,10 @@ Besides ``signoff``, which judges each level on its own, the project runs
 the checks below on both levels together (``make checks-all``, which
 ``make signoff`` runs last). Each has a bad input on which it must fail,
 run by ``make checks-bad``. A missing file, a missing report section, a
-crash or a time-out fails the check too. The results of run R4 after its
-clock window ECO, on the engine of E5 after its ECO, are in
-``runs/excerpts/own_checks_r4.txt``.
+crash or a time-out fails the check too. The results of the release build
+(runs E6 and R5 after their ECOs) are in ``runs/excerpts/own_checks_r5.txt``,
+where the clock report and the budget report miss three figures, and those
+of R4 and E5 in ``runs/excerpts/own_checks_r4.txt``.
 
 .. list-table::
    :header-rows: 1

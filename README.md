@@ -12,62 +12,82 @@ queue, gather, dispatch, merger and an AHB-Lite register slave. The block has
 
 <img src="doc/images/angle_cfar_routed.png" alt="routed top" width="240">
 
-The picture is the routed top of run R4 after its clock window ECO, the four
-engines east of the spine (`klayout -zz -r scripts/layout_picture.py -rd
-gds=... -rd png=...` draws it from the GDS).
+The picture is the routed top of run R5 after its ECO, the four engines east
+of the spine (`klayout -zz -r scripts/layout_picture.py -rd gds=... -rd
+png=...` draws it from the GDS).
 
-**RTL freeze** is at commit 5551111: every level since is built from that
-RTL, and a change to `rtl/` now needs a reason from a report, a review or a
-failing test.
-
-**Status: signed off.** Both levels have SIGNOFF PASS: the engine partition
-on run E5 after its fanout ECO, the top on run R4 after its clock window
-ECO. The project's own checks (`make checks-all`) pass on both levels
-together. `signoff/pending` lists nothing.
+**Release 1.0 candidate, not closed.** From a fresh clone of commit a9fbd92
+with an empty `build/`, `make signoff` rebuilt both levels to GDS with both
+ECOs (runs E6 and R5), and `make handoff` wrote the hand-off views. Both
+levels have SIGNOFF PASS, with the outline fixed at RTL freeze as a goal,
+and flat timing over both levels passes in every mode and corner. Three own
+checks miss their targets in that build (below), so the release is not
+declared. Later commits change only documents and the sign-off record. The
+RTL is frozen at commit 5551111. `signoff/pending` lists nothing. The run is
+recorded in [runs/r5_release.rst](runs/r5_release.rst).
 
 ## Targets and results
 
-Each figure names the run and the commit of the flow scripts that built the
-measured layout. The runs are in [runs/](runs/index.rst), and excerpts of
-their reports in [runs/excerpts/](runs/excerpts). E5 ECO is the engine after
-its fanout ECO, R4 ECO the top after its clock window ECO, both on the frozen
-RTL. The flat figures come from the project's own scripts (`make
-checks-all`), which read both netlists as sign-off exported them, with each
-instance's extracted parasitics.
+Every figure comes from the release run (E6 and R5, commit a9fbd92) unless
+the row says otherwise. The flat figures come from the project's own
+scripts (`make checks-all`), which read both netlists as sign-off exported
+them, with each instance's extracted parasitics.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | R4 ECO, 9a1fccd |
-| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | E5 ECO, 3ae57bd |
-| Throughput, `bench_cycles_per_cell` | at most 260 | 256.2 | bench `workload` in both sign-off runs |
-| Flat setup over both levels, `func` and `shift`, slow corner | 0 ns or more | +0.127 ns | R4 ECO, 9a1fccd |
-| Flat hold over both levels, `func` and `shift`, fast corner | 0 ns or more | +0.032 ns | R4 ECO, 9a1fccd |
-| Clock insertion delay, `clk` port to any core sink | at most 5.1 ns | 3.917 ns | R4 ECO, 9a1fccd |
-| Clock skew over both levels and all four engines | at most 0.6 ns | 0.324 ns | R4 ECO, 9a1fccd |
-| Engine clock pins, from `clk` | within 0.1 ns | 0.065 ns apart | R4 ECO, 9a1fccd |
-| Engine clock pin to its latest sink, each instance | at most 1.2 ns | 1.146 to 1.147 ns | R4 ECO, 9a1fccd |
-| Spread inside each engine | at most 0.25 ns | 0.238 ns | R4 ECO, 9a1fccd |
-| Top sinks against the mean engine register arrival | within 0.15 ns | 0.140 ns | R4 ECO, 9a1fccd |
-| Hold buffers, share of standard-cell area | under 10% | 1.12% (engine 0.77%, top 2.78%) | E5 ECO and R4 ECO |
-| Static IR drop per rail, both levels summed | at most 3% | 0.073% (`VDD`), 0.086% (`VSS`) | E5 ECO and R4 ECO |
-| Engine utilization at placement | 52% | 51.7% | E5, 2114e00 |
-| Channels between engines | at most 30 um | 29.82 um | R4, 1e603c8 |
-| TopMetal2 spacing of wide lines | 5 um over 50 um | met | R4, 1e603c8 |
-| Placed cells over all levels | about 80,000 | 73,184 (`all_levels_cells`) | top sign-off, R4 ECO |
-| Engine placed cells | about 17,000 | 21,043 | E5, 2114e00 |
-| Top cells of its own | about 12,000 | 15,122 after routing, with 1,269 antenna cells and the clock and hold buffers | R4 ECO, 9a1fccd |
-| Coverage, lines and branches | 90% each | 100%, 99.4% | top sign-off, R4 ECO |
-| Mutants caught, all and control logic | | 96.7%, 85% | top sign-off, R4 ECO |
+| Target | Limit | Measured in E6 and R5 |
+|---|---|---|
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks (with `--record`) |
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks |
+| Outline, both levels | goal `die_area_um2` | met: 1738.08 x 3228.12 um and 1290.24 x 778.68 um |
+| Throughput, `bench_cycles_per_cell` | at most 260 | 256.2 |
+| Flat setup over both levels, `func` and `shift`, slow corner | 0 ns or more | +0.077 ns |
+| Flat hold over both levels, `func` and `shift`, fast corner | 0 ns or more | +0.045 ns |
+| Clock insertion delay, `clk` port to any core sink | at most 5.1 ns | 3.967 ns |
+| Clock skew over both levels and all four engines | at most 0.6 ns | 0.356 ns |
+| `clk` to each engine clock pin | at most 2.7 ns | 2.514 to 2.592 ns |
+| Engine clock pins, from `clk` | within 0.1 ns | 0.078 ns apart |
+| Engine clock pin to its latest sink, each instance | at most 1.2 ns | 1.184 to 1.187 ns |
+| Spread inside each engine | at most 0.25 ns | **0.279 ns, missed** |
+| Top sinks against the mean engine register arrival | within 0.15 ns | **0.155 ns early, missed** |
+| Engine in place against its views, every corner | within 0.02 ns | 0.010 ns at most |
+| Partition port budgets, each instance, both modes | the budgets file | **one missed**: 0.071 ns against a least input delay of 0.1 ns |
+| Hold buffers, share of standard-cell area | under 10% | 1.04% (engine 0.78%, top 2.28%) |
+| Static IR drop per rail, both levels summed | at most 3% | 0.081% (`VDD`), 0.073% (`VSS`) |
+| Engine utilization at placement | 52% | 51.6% |
+| Channels between engines | at most 30 um | 29.82 um |
+| Placed cells over all levels, without tap, fill and antenna | about 98,000 (specification) | 97,834 (engine 21,017, top 13,766) |
+| Synthesized cells over all levels, `all_levels_cells` | | 73,184 |
+| Coverage, lines and branches | 90% each | 100%, 99.4% |
+| Mutants caught, all and control logic | | 96.7%, 85% |
 
-The outline is 1738.08 x 3228.12 um (5.61 mm2), derived in the
-specification (Floorplan). Sign-off's own `utilisation_pct` (cells and
-macros over the core) reads 63.9% for the engine; the 52% target counts
-standard cells over the rows left by the macros and their halos, which the
-floorplan check measures. The engine's own sign-off reads a clock latency
-(`clock_latency_ns`) of 1.23 ns with its own constraints. The budget is
-judged in place, on the routed top, where the clock report reads 1.146 ns from
-each engine's pin to its latest sink without derates (1.203 ns with the 5%
-late derate).
+The excerpts are in [runs/excerpts/](runs/excerpts): `signoff_r5.txt`,
+`own_checks_r5.txt`, `clock_report_r5.rst`, `budget_report_func_r5.rst`,
+`budget_report_shift_r5.rst`, `cell_count_r5.txt` and
+`handoff_manifest_r5.txt`. The engine's own sign-off reads a clock latency
+(`clock_latency_ns`) of 1.24 ns: it is the mean register arrival with the
+5% derate and the port driver that sign-off allows on `clk`
+(`sg13g2_buf_4`), where the top drives it with `sg13g2_buf_16`. The budget
+is stated and judged in place (specification, Clocks and resets).
+
+## What is closed, open and estimated
+
+- Closed in E6 and R5: sign-off of both levels with the outline goal,
+  flat timing, insertion delay, skew, every engine pin row, each engine's
+  pin to latest sink, agreement of the engine's views with the engine in
+  place at every corner, hold buffers, IR drop, floorplan, TopMetal2
+  spacing, four-state simulation, scan shift through all 20 chains, the
+  register crossing reset sweep, and the hand-off views.
+- Open: the spread inside each engine (0.279 ns against 0.25 ns), one top
+  register 5 ps before its window, and one dispatch input 0.029 ns under its
+  least input delay. `make checks-all` fails on these. `make signoff` did
+  not run uninterrupted: the top's sign-off first failed its `record` check
+  on R4's recorded figures and was run again with `--record`, and the own
+  checks and the hand-off were then run in the same build.
+- Estimated: the IR figure assumes every TopMetal2 strap pin is fed. The
+  SRAMs are timed by the kit's views, whose fast corner is at -55 C, and
+  nominal extraction rules scaled by 1.12 and 0.88 stand in for corner
+  rules. Sign-off's crossing check does not search shift mode; the scan
+  shift simulation covers the reset bypass there. No clock-path slew script
+  exists, because the SDCs set no `set_max_transition -clock_path`.
 
 ## What is needed
 
@@ -88,16 +108,18 @@ late derate).
 | `make engine-place`, `make top-place` | one flow stage; each stage restarts from the database of the one before |
 | `make early-engine`, `make early-top` | sign-off's early checks of constraints |
 | `make engine-eco`, `make top-eco` | the scripted ECO on each level's routed database, written as the flow variant `eco` |
-| `make engine-views` | the engine's LEF and one Liberty view a corner, each in a session of its own |
-| `make checks-all`, `make checks-bad` | the project's own sign-off checks on both levels, and each on a bad input that it must fail |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
-| `make handoff` | copies the hand-off views of both levels (GDS, netlist, SPEF, LEF, Liberty, SDC, clock report) to `build/handoff` |
+| `make engine-views`, `make top-views` | each level's LEF and one Liberty view a corner, each in a session of its own, from sign-off's parasitics |
+| `make cfg-sync-reset`, `make cfg-sync-reset-bad` | resets of either clock domain across every cycle of a register crossing, and the same bench on broken copies |
+| `make checks-all`, `make checks-bad` | the project's own sign-off checks on both levels (flat timing, clock report, partition budgets, hold buffers, IR, floorplan, TopMetal2, four-state, scan, cell count), and each on a bad input that it must fail |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff`, the project's own checks and the hand-off |
+| `make handoff` | builds the hand-off of both levels in `build/handoff` (GDS, LEF, Liberty and SPEF a corner, netlist, SDC, partition budgets, reports, manifest); see the integration notes |
 | `bash .ci/run` | what CI runs |
 
 The test command is `bash .ci/run`. It runs `signoff run --only
 lock,design,bench,coverage,mutants` on the top and the bench on the engine,
-the reference model's self-check, the engine's flow through placement with
-its floorplan and scan check, and sign-off's early checks on both levels.
+the reference model's self-check, the register crossing reset bench with its
+broken copies, the engine's flow through placement with its floorplan and
+scan check, and sign-off's early checks on both levels.
 
 ## Layout of the repository
 
