@@ -35,7 +35,7 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/place.settings $(TOP_SDC) $(wildcard $(TOP_ENGI
 	$(addprefix $(TOP_FLOW_HOOKS)/,scan_stitch.tcl check_macros.tcl check_legal.tcl fastroute.tcl)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/cts.settings $(TOP_ENGINE_VIEWS)/cfar_engine_clock_slow.txt \
 	$(addprefix $(TOP_OWN_HOOKS)/,clock_trunk.tcl split_clock_gates.tcl clock_balance.tcl hang_sram_clocks.tcl post_cts.tcl \
-	scan_enable_tree.tcl buffer_sram_inputs.tcl) \
+	scan_enable_tree.tcl buffer_sram_inputs.tcl engine_input_hold.tcl) $(TOP_ROOT)/constraints/cfar_engine_budgets.sdc \
 	$(addprefix $(TOP_FLOW_HOOKS)/,pre_cts.tcl post_cts.tcl)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/grt.settings $(addprefix $(TOP_OWN_HOOKS)/,pre_global_route.tcl engine_antennas.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/route.settings

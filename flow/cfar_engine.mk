@@ -33,7 +33,7 @@ ENGINE_FLOORPLAN_INPUTS = $(ENGINE_SDC) $(ENGINE_SDC_BUDGETS) flow/floorplan/eng
 ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_HOOKS)/,post_global_place.tcl scan_stitch.tcl \
   buffer_macro_pins.tcl check_legal.tcl)
 ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_HOOKS)/,pre_cts.tcl clone_clock_gates.tcl post_cts.tcl \
-  hang_macro_clocks.tcl split_clock_fanout.tcl)
+  hang_macro_clocks.tcl split_clock_fanout.tcl pad_early_sinks.tcl)
 ENGINE_ROUTE_INPUTS =
 ENGINE_FINAL_INPUTS =
 ENGINE_ABSTRACT_INPUTS = $(ENGINE_HOOKS)/write_views.tcl

@@ -224,6 +224,10 @@ proc ::clock_loads { net } {
     }
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
+    if { [string match clkload* [$inst getName]] } {
+      # A load cell of the tree builder, inverter or buffer: no sink
+      continue
+    }
     set gated [$inst findITerm GCLK]
     set buffered [$inst findITerm X]
     if { $pin eq "CLK" && $gated ne "NULL" && [$gated getNet] ne "NULL" } {
@@ -317,21 +321,92 @@ proc ::pad_early { net } {
   if { [llength $early] } {
     # One name at a time: get_pins on a list escapes the brackets of
     # register names once more and finds none of them
-    set pins {}
+    set placed {}
     foreach sink $early {
-      lappend pins {*}[get_pins $sink]
+      foreach pin [get_pins $sink] {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        lappend placed [list $pin $x $y]
+      }
     }
-    insert_buffer -buffer_cell $::delay_cell -load_pins $pins \
-      -location [::net_driver_location $net] -buffer_name clock_pad_delay -net_name clock_pad
-    incr padded
+    # Each stage stands among its sinks, and sinks more than
+    # CLOCK_PAD_CLUSTER apart get stages of their own: in a preview of run
+    # R6, one stage at the driver of a branch net, in front of two registers
+    # 300 um apart, drove their wire alone and added 0.21 ns where a stage
+    # beside its sinks adds 0.14
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr { $::env(CLOCK_PAD_CLUSTER) * $dbu }]
+    set clusters {}
+    foreach entry [lsort -integer -index 1 $placed] {
+      lassign $entry pin x y
+      set found -1
+      for { set index 0 } { $index < [llength $clusters] } { incr index } {
+        lassign [lindex $clusters $index] seed_x seed_y members
+        if { abs($x - $seed_x) + abs($y - $seed_y) <= $reach } {
+          set found $index
+          break
+        }
+      }
+      if { $found < 0 } {
+        lappend clusters [list $x $y [list $entry]]
+      } else {
+        lassign [lindex $clusters $found] seed_x seed_y members
+        lset clusters $found [list $seed_x $seed_y [linsert $members end $entry]]
+      }
+    }
+    foreach cluster $clusters {
+      set members [lindex $cluster 2]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        set sum_x [expr { $sum_x + [lindex $member 1] }]
+        set sum_y [expr { $sum_y + [lindex $member 2] }]
+      }
+      set location [list [expr { $sum_x / [llength $members] / $dbu }] [expr { $sum_y / [llength $members] / $dbu }]]
+      insert_buffer -buffer_cell $::delay_cell -load_pins [lmap member $members { lindex $member 0 }] \
+        -location $location -buffer_name clock_pad_delay -net_name clock_pad
+      incr padded
+    }
   }
   return $padded
 }
 
 set ::pad_limit [expr { int(ceil(($target - [tcl::mathfunc::min {*}[lmap {net pins} [::clock_leaves] { ::leaf_arrival $pins }]]) / $::stage_delay)) + 3 }]
+proc ::pad_instances { } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match clock_pad_delay* [$inst getName]] } {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# Take a stage out again: its loads go back onto its input net
+proc ::unpad { name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+    # The pin is not padded again
+    dict set ::pad_counts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $::pad_limit
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 for { set round 0 } { $round < 20 } { incr round } {
   set ::clock_windows {}
   set padded 0
+  set before [::pad_instances]
   for { set index 0 } { $index < 4 } { incr index } {
     incr padded [::pad_early [$block findNet clock_top$index]]
   }
@@ -339,6 +414,43 @@ for { set round 0 } { $round < 20 } { incr round } {
   puts "clock_balance: round $round, $padded delay stages below the taps"
   if { $padded == 0 } {
     break
+  }
+  # A stage whose sinks now end later than half the tolerance after the
+  # target is taken out: in a preview of run R6, a stage in front of two
+  # registers on a branch net put them 0.12 ns after the target, further
+  # than they had been before it
+  set ::clock_windows {}
+  set undone 0
+  foreach name [::pad_instances] {
+    if { [lsearch -exact $before $name] >= 0 } {
+      continue
+    }
+    set output [[[$block findInst $name] findITerm X] getNet]
+    lassign [::clock_window $output] low high
+    if { $high > $target + $tolerance / 2.0 } {
+      puts [format "clock_balance: %s puts its sinks at %.3f to %.3f ns, taken out" $name $low $high]
+      ::unpad $name
+      incr undone
+    }
+  }
+  if { $undone } {
+    estimate_parasitics -placement
+  }
+  # A stage below the taps drives few pins and adds less than one at a tap
+  # root (in run R5 the sinks ended 0.102 ns before the target at the
+  # placement estimate and 0.155 ns before it once routed). Measure what the
+  # stages add, input to output, and judge the next round with it.
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string match clock_pad_delay* [$inst getName]] } {
+      set total [expr { $total + [::late_arrival [$inst getName]/X] - [::late_arrival [$inst getName]/A] }]
+      incr count
+    }
+  }
+  if { $count } {
+    set ::stage_delay [expr { $total / $count }]
+    puts [format "clock_balance: %d stages below the taps add %.3f ns each on average" $count $::stage_delay]
   }
 }
 

@@ -133,9 +133,18 @@ export CLOCK_ENGINE_DRIVER_INSET = 30
 # Delay stages that bring the top's sinks to the engines' register arrival
 export CLOCK_DELAY_BUFFER = sg13g2_buf_4
 export CLOCK_BALANCE_TOLERANCE = 0.15
+# Sinks further apart than this (um) get delay stages of their own
+export CLOCK_PAD_CLUSTER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
+# Engine inputs short of the partition's least input delay (0.1 ns after
+# its mean register clock) by less than 0.03 ns get a delay cell, where
+# 1 ns of setup slack stays
+export ENGINE_BUDGETS = $(PROJECT_DIR)/constraints/cfar_engine_budgets.sdc
+export ENGINE_INPUT_HOLD_MARGIN = 0.03
+export ENGINE_INPUT_SETUP_KEEP = 1.0
+export ENGINE_INPUT_HOLD_CELL = sg13g2_dlygate4sd1_1
 # Hold margin of the repair after the tree, above HOLD_SLACK_MARGIN
 export CTS_HOLD_SLACK_MARGIN = 0.15
 

@@ -25,4 +25,9 @@ set global_hold_margin $::env(HOLD_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
 source $::env(FLOW_SCRIPTS)/post_cts.tcl
 set ::env(HOLD_SLACK_MARGIN) $global_hold_margin
+
+# Engine inputs held to the partition's least input delay, which the
+# repair above does not see
+source $::env(TOP_FLOW_DIR)/engine_input_hold.tcl
+detailed_placement
 global_connect

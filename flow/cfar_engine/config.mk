@@ -121,6 +121,10 @@ export CTS_BUF_DISTANCE = 300
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -macro_clustering_size 8 -macro_clustering_max_diameter 300
+# A sink more than 0.1 ns before the mean of the sinks gets a buffer stage:
+# the tree builder can leave a register on a branch net above the leaves.
+export CLOCK_EARLY_SINK_LIMIT = 0.1
+export CLOCK_PAD_BUFFER = sg13g2_buf_4
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -5,6 +5,9 @@ if { [env_var_exists_and_non_empty MACRO_CLOCK_PINS] } {
   source $::env(FLOW_SCRIPTS)/hang_macro_clocks.tcl
 }
 source $::env(FLOW_SCRIPTS)/split_clock_fanout.tcl
+if { [env_var_exists_and_non_empty CLOCK_EARLY_SINK_LIMIT] } {
+  source $::env(FLOW_SCRIPTS)/pad_early_sinks.tcl
+}
 
 # Read the constraints again, now that port budgets can follow the tree.
 # Drop the port delays first, or the old ones, counted from the ideal edge,
