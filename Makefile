@@ -78,20 +78,34 @@ engine-views:
 	    VIEWS_SPEF=$(abspath $(ENGINE_VIEWS_SPEF_DIR))/$$full.spef RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
-# Full sign-off of both levels from a clean checkout
+# Full sign-off of both levels from a clean checkout. A failed sign-off run
+# is written down and the build goes on, so that one run gives every result:
+# each level's verdict is kept in build/signoff_status, and make signoff
+# fails at the end if a level is not signed off or an own check fails.
+SIGNOFF_STATUS = $(BUILD)/signoff_status
+
 signoff-engine: engine-final
 	$(MAKE) --no-print-directory engine-eco
-	signoff run signoff/cfar_engine.toml -j $(SIGNOFF_CORES)
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/cfar_engine.toml -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_STATUS)/cfar_engine
 	$(MAKE) --no-print-directory engine-views
 
 signoff-top: signoff-engine
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-eco
-	signoff run signoff/angle_cfar.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_top
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/angle_cfar.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_top; \
+	  echo $$? > $(SIGNOFF_STATUS)/angle_cfar
 
 signoff: signoff-top
-	$(MAKE) --no-print-directory checks-all
-	$(MAKE) --no-print-directory handoff
+	@failed=""; \
+	$(MAKE) --no-print-directory checks-all || failed="$$failed checks-all"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	for level in cfar_engine angle_cfar; do \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 || failed="$$failed signoff-$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL,$$failed"; exit 1; fi; \
+	echo "signoff: PASS, both levels signed off, every own check passed, hand-off written"
 
 # Hand-off of both levels: LEF and Liberty written again from the signed-off
 # databases, GDS, netlist and SPEF as sign-off judged them, the SDC of each

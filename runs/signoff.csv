@@ -3,7 +3,7 @@ angle_cfar,bench_cycles_per_cell,256.2
 angle_cfar,cell_area_um2,350965
 angle_cfar,core_area_um2,5.50669e+06
 angle_cfar,die_area_um2,5.61073e+06
-angle_cfar,excepted_endpoints,6172
+angle_cfar,excepted_endpoints,6180
 angle_cfar,exceptions,16
 angle_cfar,hold_slack_ns,0.044822
 angle_cfar,max_delays_ns,23.142

@@ -92,6 +92,16 @@ set north [expr { ([lindex $pins 2] + [lindex $pins 3]) / 2.0 }]
 set stage [expr { [::eco_arrival clock_half0_buffer_1/X] - [::eco_arrival clock_half0_buffer_0/X] }]
 set stages [expr { int(round(abs($north - $south) / $stage)) }]
 set early_half [expr { $north > $south ? 0 : 1 }]
+# A stage delays every sink of its half after hold repair, so it goes in
+# only where the pins are further apart than ECO_PIN_SPREAD. In a clean run
+# of a6daaf0 the pins were 0.077 ns apart, a stage for a difference of
+# 0.059 ns between the halves put them 0.042 ns apart, and the south half's
+# SRAM u_desc_mem then missed hold by 0.0002 ns at sign-off.
+set pin_spread [expr { [tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins] }]
+if { $pin_spread <= $::env(ECO_PIN_SPREAD) } {
+  puts [format "eco: engine clock pins %.3f ns apart, within %.3f ns: no trunk stage" $pin_spread $::env(ECO_PIN_SPREAD)]
+  set stages 0
+}
 puts [format "eco: engine clock pins %s ns, south half %.3f ns, north half %.3f ns, one trunk stage %.3f ns" \
   [join [lmap value $pins { format %.3f $value }] " "] $south $north $stage]
 
@@ -127,6 +137,74 @@ for { set index 0 } { $index < $stages } { incr index } {
   lappend touched [$input getName]
   lappend added {*}[lmap inst [$block getInsts] { expr { [string match ${name}* [$inst getName]] ? $inst : [continue] } }]
 }
+# SRAM outputs near their load limit
+# The flow repairs load on the placement estimate with 20% to spare, and
+# in the same run u_rob1's A_DOUT[49] drove 221 um of routed wire to its
+# first buffer, 65.02 fF at sign-off against the SRAM's 64 fF. Each SRAM
+# output whose load, scaled as sign-off scales capacitance at the slow
+# corner (ECO_CAP_SCALE), comes within ECO_CAP_MARGIN of the limit in the
+# SRAM's slow view gets a buffer just outside the keep-out, beside its pin.
+proc ::eco_net_load { net_name } {
+  # The database escapes the brackets of bus bits; timing names do not
+  sta::redirect_string_begin
+  report_net -digits 5 [string map {"\\\[" "\[" "\\\]" "\]"} $net_name]
+  set text [sta::redirect_string_end]
+  if { ![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high] } {
+    error "eco: no capacitance for $net_name"
+  }
+  return [expr { $high eq "" ? $low : $high }]
+}
+lassign $::env(MACRO_KEEPOUT) halo_x halo_y
+set capped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match RM_IHPSG13_* $master] } {
+    continue
+  }
+  set lib [lsearch -inline $::env(SLOW_LIB_FILES) *${master}_slow*]
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {max_capacitance\s*:\s*([0-9.]+)} $text -> limit] } {
+    error "eco: no max_capacitance in $lib"
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2 } {
+      continue
+    }
+    set net_name [$net getName]
+    set load [expr { [::eco_net_load $net_name] * $::env(ECO_CAP_SCALE) }]
+    if { $load < $limit * (1.0 - $::env(ECO_CAP_MARGIN)) } {
+      continue
+    }
+    # Step out from the pin's side past the keep-out
+    set pin [$iterm getBBox]
+    set x [expr { ([$pin xMin] + [$pin xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$pin yMin] + [$pin yMax]) / 2.0 / $dbu }]
+    set gaps [dict create \
+      south [expr { [$pin yMin] - [$box yMin] }] north [expr { [$box yMax] - [$pin yMax] }] \
+      west [expr { [$pin xMin] - [$box xMin] }] east [expr { [$box xMax] - [$pin xMax] }]]
+    switch [lindex [lsort -stride 2 -index 1 -integer $gaps] 0] {
+      south { set y [expr { [$box yMin] / double($dbu) - $halo_y - 2.0 }] }
+      north { set y [expr { [$box yMax] / double($dbu) + $halo_y + 2.0 }] }
+      west { set x [expr { [$box xMin] / double($dbu) - $halo_x - 2.0 }] }
+      east { set x [expr { [$box xMax] / double($dbu) + $halo_x + 2.0 }] }
+    }
+    set buffer [insert_buffer -net [get_nets $net_name] -buffer_cell $::env(ECO_CAP_BUFFER) \
+      -buffer_name eco_cap_ -net_name eco_cap_net_ -location [list $x $y]]
+    set buffer_name [get_full_name $buffer]
+    set short_net [[[[$block findInst $buffer_name] findITerm A] getNet] getName]
+    lappend added [$block findInst $buffer_name]
+    lappend touched $net_name $short_net
+    incr capped
+    puts [format "eco: %s/%s drives %.1f fF against %.1f fF, gets %s at (%.1f, %.1f)" \
+      [$inst getName] [[$iterm getMTerm] getName] [expr { $load * 1000 }] [expr { $limit * 1000 }] $buffer_name $x $y]
+  }
+}
+puts "eco: $capped SRAM output(s) buffered for load"
+
 if { [llength $added] } {
   # Legalise the new stages alone: every other cell keeps its place
   set locked {}
@@ -150,6 +228,10 @@ if { [llength $added] } {
   }
   set pins [::engine_pins]
 }
+# New cells get their supplies before they are held: global_connect passes
+# over dont_touch cells, and a trunk stage added in a clean run of a6daaf0
+# kept its VDD and VSS pins open
+global_connect
 foreach object [concat $held $added] {
   $object setDoNotTouch 1
 }

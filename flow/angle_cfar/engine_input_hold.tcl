@@ -109,7 +109,7 @@ foreach inst [$block getInsts] {
         [expr { double([$box yMin] + [$box yMax]) / 2 / $dbu }]]
       set before $figure
       insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location $location -buffer_name engine_input_hold -net_name engine_input_hold
+        -location $location -buffer_name engine_input_hold -net_name engine_input_hold_net
       estimate_parasitics -placement
       set figure [::input_figure $pin $clock_pin]
       incr added

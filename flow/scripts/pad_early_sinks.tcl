@@ -79,7 +79,7 @@ for { set round 0 } { $round < 3 } { incr round } {
       [expr { double($sum_y) / [llength $pins] / $dbu }]]
     set before [lmap pin $pins { ::pad_arrival $pin }]
     insert_buffer -buffer_cell $pad_cell -net [get_nets $net_name] -load_pins $pins -location $location \
-      -buffer_name clock_early_pad -net_name clock_early_pad
+      -buffer_name clock_early_pad -net_name clock_early_pad_net
     lappend padded_pins {*}[lmap pin $pins { get_full_name $pin }]
     puts [format "pad_early_sinks: round %d, %d sink(s) on %s from %.3f ns: %s" $round [llength $pins] \
       $net_name [tcl::mathfunc::min {*}$before] [join [lmap pin $pins { get_full_name $pin }] " "]]
