@@ -103,10 +103,10 @@ column says where the test or run stands today.
        the mean engine register arrival, for 0.35 ns at worst.
      - The clock report from the routed databases, per instance and per SRAM
        group, at every corner.
-     - passed on R4 ECO (spread 0.238 ns, top sinks within 0.140 ns, skew
-       0.324 ns). Missed on R5 ECO: engine pins 0.078 ns apart and skew
-       0.356 ns, but a spread of 0.279 ns in each engine and one top sink
-       0.155 ns early (own clock report)
+     - passes on R7 ECO (release 1.0): engine pins 0.089 ns apart, spread
+       0.199 ns in each engine, top sinks 0.085 ns before to 0.142 ns after
+       the mean, skew 0.287 ns (own clock report). R5 ECO had missed the
+       spread (0.279 ns) and one top sink (0.155 ns early)
    * - DR-9
      - A top grid on TopMetal2 alone never crosses the horizontal Metal1
        rails or the turned SRAMs' supply pins, so most spine rows and all
@@ -227,8 +227,8 @@ them has had an independent review yet.
        Clocks and resets). Insertion delay and skew are unchanged by where
        the pins lie.
      - Every row of the budget in the own clock report (``make
-       checks-clocks``), at the slow corner: pins at 2.514 to 2.592 ns on
-       R5 ECO.
+       checks-clocks``), at the slow corner: pins at 2.488 to 2.576 ns on
+       R7 ECO.
    * - The partition's clock-latency budget is stated once, with its
        conditions: 1.2 ns from ``clk`` to the latest sink at the slow
        corner, without derates, at the 0.06 ns transition of the top's
@@ -261,3 +261,43 @@ them has had an independent review yet.
        The engine's port registers need about 1 ns of what is left.
      - The per-instance budget report (``make checks-budgets``) in both
        modes.
+   * - After the engine's clock tree is built, each sink more than 0.1 ns
+       before the mean of its sinks gets a buffer stage beside it.
+     - The tree builder can hang a register on a branch net one level above
+       the leaves. In run E6 one register (``u_vpass.stage[21]``) took its
+       clock 0.163 ns before the mean and alone made the spread 0.279 ns
+       against 0.25 ns; the next earliest sink was 0.08 ns after it.
+     - The engine spread rows of the own clock report (``make
+       checks-clocks``): 0.199 ns in each instance on R7 ECO, where E6 and
+       R5 read 0.279 ns.
+   * - The top's balance step judges each delay stage below the taps by
+       what such stages add, puts each among its sinks (sinks over 40 um
+       apart get stages of their own), and takes a stage out again where it
+       would put its sinks more than half the window late.
+     - R5 judged every stage by the 0.204 ns that one adds at a tap root,
+       where a stage beside a few sinks adds about 0.136 ns, so sinks were
+       left up to 0.102 ns early at the placement estimate and 0.155 ns
+       early once routed. A stage at the driver of a branch net, in front
+       of two registers 300 um apart, added 0.21 ns.
+     - The top-sink row of the own clock report: 0.085 ns before to
+       0.142 ns after the mean engine register arrival on R7 ECO.
+   * - The top gives each engine input a delay cell where its earliest
+       arrival at the fast corner is within 0.03 ns of the partition's least
+       input delay, while 1 ns of setup slack stays.
+     - The top's hold repair reads only the engine view's own hold checks,
+       which ask for less than the budget: in R5 ``u_engine0``
+       ``disp_wr_addr[4]`` arrived 0.071 ns after the engine's mean register
+       clock against 0.1 ns.
+     - The per-instance budget report (``make checks-budgets``) in both
+       modes: every figure met on R7 ECO.
+   * - The top's ECO adds trunk stages only where the engine pins are more
+       than 0.085 ns apart, connects the supplies of new cells before it
+       holds them, and buffers each SRAM output whose load comes within 5%
+       of the SRAM's limit at sign-off's capacitance scale.
+     - In the clean run of a6daaf0 (R6) the ECO added a trunk stage for a
+       difference of 0.059 ns between the halves, with the pins 0.077 ns
+       apart; its supply pins stayed open, and the delayed south half left
+       ``u_desc_mem`` 0.0002 ns short of hold. An SRAM output there drove
+       65.02 fF against 64 fF.
+     - Sign-off's grid, slack and electrical checks on R7 ECO, and the
+       engine pin row of the own clock report (0.089 ns apart).

@@ -116,9 +116,9 @@ east edge. Join every strap to your grid. The block has no other supply
 pins, and both levels are on the one 1.2 V supply.
 
 The static IR drop was judged with the block fed over every strap pin, as
-sign-off takes a block's supply pins. In run R5 the top read 0.047% on
-``VDD`` and 0.038% on ``VSS``, and the engine of E6 0.034% and 0.035%, or
-0.081% and 0.073% for both levels together against 3%. If your grid feeds
+sign-off takes a block's supply pins. In run R7 the top read 0.033% on
+``VDD`` and 0.052% on ``VSS``, and the engine of E8 0.034% and 0.035%, or
+0.067% and 0.087% for both levels together against 3%. If your grid feeds
 fewer straps, repeat the analysis with the feed points that it gives.
 
 Clocks
@@ -128,7 +128,7 @@ The block owns its clock tree from the ``clk`` port to every register and
 SRAM clock pin in both levels. ``fclk`` clocks only the AHB slave and its
 side of the register handshake, and is asynchronous to ``clk``.
 
-.. list-table:: Clock insertion delay from the ``clk`` port in run R5, without derates (ns)
+.. list-table:: Clock insertion delay from the ``clk`` port in run R7, without derates (ns)
    :header-rows: 1
 
    * - Corner
@@ -136,17 +136,17 @@ side of the register handshake, and is asynchronous to ``clk``.
      - Mean engine register arrival
      - Latest sink
    * - slow_1p08V_125C
-     - 3.421
-     - 3.615
-     - 3.778
+     - 3.475
+     - 3.592
+     - 3.763
    * - typ_1p20V_25C
-     - 2.207
-     - 2.336
-     - 2.444
+     - 2.241
+     - 2.322
+     - 2.435
    * - fast_1p32V_m40C
-     - 1.555
-     - 1.640
-     - 1.713
+     - 1.568
+     - 1.631
+     - 1.710
 
 Balance your clock to the mean engine register arrival, which every port
 budget counts from. The clock report in the hand-off gives the figures per
@@ -218,25 +218,32 @@ buffered wire, and setup.
      - 2.5 ns in and out, 0.1 ns least input delay
    * - result
      - ``res_`` outputs, ``res_ready``
-     - 2.5 ns in and out, 0.1 ns least input delay
+     - 4.0 ns out, 2.5 ns in, 0.1 ns least input delay
    * - reset
      - ``rst_n``, from the top's engine reset register
-     - 2.5 ns, checked by recovery and removal
+     - 2.5 ns, 0.1 ns least input delay, checked by recovery and removal;
+       untimed in place in scan shift, where it comes from the ``rst_n``
+       port, which the tester holds inactive
+   * - test
+     - ``scan_en``, ``test_mode``
+     - 2.5 ns in the partition's constraints; untimed in place, since both
+       are held by case analysis in each mode
    * - scan
-     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
-     - 2.5 ns in and out
+     - ``scan_in``, ``scan_out``
+     - 5.4 ns in and out (18.5 ns in scan shift), 0.1 ns least input delay
    * - clock latency
      - ``clk`` pin to the latest register or SRAM clock pin
      - 1.2 ns at the slow corner without derates, spread at most 0.25 ns,
        with ``clk`` driven by ``sg13g2_buf_16``
 
 ``make checks-budgets`` reports each instance's in-place figure against
-these budgets in both modes, from the flat timing sessions. In run R5 every
-figure is met except one: ``disp_wr_addr[4]`` of ``u_engine0`` arrives
-0.071 ns after the engine's reference register at the fast corner, against
-a least input delay of 0.1 ns. Flat hold over both levels still passes
-(+0.045 ns at the fast corner), so the engine's own margin covers it, but
-the budget is not met.
+these budgets in both modes, from the flat timing sessions. In run R7 all
+72 figures of each mode are met. The top's hold repair reads only the
+engine view's own hold checks, which ask for less than the least input
+delay, so after it the top gives each engine input that arrives within
+0.03 ns of the least input delay a delay cell beside the pin (211 of 368
+inputs in R7). If you place the engines in your own top, hold their inputs
+to the budget the same way.
 
 Resets
 ------
@@ -278,11 +285,10 @@ What was not run or is estimated
 --------------------------------
 
 * The IR figure assumes every TopMetal2 strap pin is fed.
-* In run R5 the own clock report misses two rows of the clock budget: the
-  spread inside each engine is 0.279 ns against 0.25 ns, and one top
-  register (``u_disp_rep0.out_wr_data[3]``) arrives 0.155 ns before the
-  mean engine register arrival against 0.15 ns. The skew over every sink,
-  0.356 ns, meets its 0.6 ns limit.
+* In run R7 every row of the clock budget is met, two of them by a small
+  margin: the latest top register arrives 0.142 ns after the mean engine
+  register arrival (limit 0.15 ns), and the engine pins lie 0.089 ns apart
+  (limit 0.1 ns). The top's hold at sign-off is +0.026 ns.
 * The SRAMs' fast views are at -55 C, not -40 C, and their models are the
   kit's.
 * Sign-off's crossing check searches the functional mode only. The scan

@@ -200,6 +200,15 @@ The worst spread between any two sinks of the core domain is then
 2.7 + 1.2 = 3.9 ns against 5.1 ns. SRAM clock pins are balanced with the
 registers and never hang on a separate macro tree.
 
+Two steps keep the sinks inside these windows where the tree builder alone
+does not. In the engine, a sink that arrives more than 0.1 ns before the
+mean of the engine's sinks gets a buffer stage beside it, since the tree
+builder can leave a register on a branch net above the leaves. At the top,
+the balance step pads early sinks with buffer stages, judges each stage by
+what stages below the taps are measured to add, stands each stage among
+its sinks, and takes a stage out again where it would leave its sinks more
+than half the window late.
+
 The first plan put the engines' clock pins at 2.4 ns. The top's own
 registers sit behind clock gates that are split by area, and their leaves
 are reached at about 3.6 to 3.7 ns, so the engines' pins must arrive where

@@ -90,9 +90,12 @@ the checks below on both levels together (``make checks-all``, which
 ``make signoff`` runs last). Each has a bad input on which it must fail,
 run by ``make checks-bad``. A missing file, a missing report section, a
 crash or a time-out fails the check too. The results of the release build
-(runs E6 and R5 after their ECOs) are in ``runs/excerpts/own_checks_r5.txt``,
-where the clock report and the budget report miss three figures, and those
-of R4 and E5 in ``runs/excerpts/own_checks_r4.txt``.
+(runs E8 and R7 after their ECOs, commit 5a421f5), where every check passes,
+are in ``runs/excerpts/own_checks_r7.txt``, and ``make checks-bad`` on the
+same build, where each check fails its bad input, in
+``runs/excerpts/checks_bad_r7.txt``. Those of the build before (E6 and R5),
+where the clock report and the budget report missed three figures, are in
+``runs/excerpts/own_checks_r5.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +143,10 @@ of R4 and E5 in ``runs/excerpts/own_checks_r4.txt``.
    * - Hold buffers, ``scripts/hold_buffers.py``
      - Delay cells inserted for hold, counted in each level's database and
        in its logs, under 10% of standard-cell area at each level and in
-       total.
+       total: the hold repair's buffers, the top's engine input delay cells
+       and the engine ECO's SRAM input delay cells. The release run's
+       check counted the first kind only; the check as changed after it,
+       run on the same build, reads 1.15% (``hold_buffers_r7.txt``).
      - The placed engine, before any hold repair, whose count disagrees
        with the logs.
    * - Static IR drop, ``scripts/ir_sum.py``

@@ -10,7 +10,8 @@ it. ``signoff.csv`` holds the figures of the last recorded sign-off run of
 each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
 ``e3_engine_resized``, ``t1_top_first_place``, ``t5_top_route``,
 ``r2_top_resized_engine``, ``r3_top_antenna_stall``,
-``r4_top_split_gates`` and ``r5_release``; excerpts of reports are in
+``r4_top_split_gates``, ``r5_release`` and ``r7_release`` (which also
+covers E7 and R6); excerpts of reports are in
 ``excerpts/``.
 
 .. list-table::
@@ -190,3 +191,44 @@ each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
      - 0
      - 0
      - 350,965 um2; 14,996 cells
+   * - E7 ECO
+     - engine
+     - clean rebuild of a6daaf0 with early sinks padded after the tree, ECO,
+       sign-off
+     - +0.088 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 0
+     - 0
+     - 424,668 um2; 21,022 cells; clock skew 0.199 ns
+   * - R6 ECO
+     - top
+     - clean rebuild of a6daaf0, ECO (one trunk stage), sign-off FAIL:
+       cell and net names collided, the trunk stage's supply pins were open,
+       one SRAM output at 65.02 fF against 64 fF, hold -0.0002 at
+       ``u_desc_mem``
+     - +0.110 (sign-off)
+     - 0
+     - -0.0002 (sign-off)
+     - 0
+     - 0
+     - 3.5053e+05 um2 of cells, as the record check printed it
+   * - E8 ECO
+     - engine
+     - clean rebuild of 5a421f5 (release 1.0), ECO, sign-off
+     - +0.088 (sign-off, flat over both levels the same)
+     - 0
+     - +0.072 (sign-off)
+     - 0
+     - 0
+     - 424,668 um2; 21,022 cells
+   * - R7 ECO
+     - top
+     - clean rebuild of 5a421f5 (release 1.0), ECO (one SRAM output
+       buffered), sign-off
+     - +0.110 (sign-off)
+     - 0
+     - +0.026 (sign-off; +0.034 flat over both levels)
+     - 0
+     - 0
+     - 350,502 um2; 15,110 cells

@@ -14,20 +14,29 @@ LIMIT_PCT = 10.0
 # repair_timing names every buffer it inserts for hold "hold<N>" (RSZ-0032
 # counts them in the log). Setup repair uses "rebuffer", "split" and
 # "wire"/"fanout" names, and the tree builder "clkbuf_" and "delaybuf_", so
-# the prefix alone tells the hold buffers apart.
-HOLD_NAME = re.compile(r"^hold\d+$")
-INSERTED = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers")
+# the prefix alone tells the hold buffers apart. The project's own steps add
+# delay cells for hold too: the top's engine input step
+# ("engine_input_hold<N>", counted in the clock tree stage's log) and the
+# engine's ECO on SRAM inputs ("eco_hold_<N>", in the ECO's log).
+HOLD_NAME = re.compile(r"^(hold\d+|engine_input_hold\d+|eco_hold_\d+)$")
+INSERTED = [re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers"),
+            re.compile(r"^engine_input_hold: \d+ engine inputs, (\d+) delay cells"),
+            re.compile(r"^eco: (\d+) SRAM input\(s\) delayed for hold")]
 
 
 def logged(folder):
     """Hold buffers that the flow's logs report as inserted."""
     total = 0
     files = sorted(path for path in glob.glob(folder + "/*.log") if not path.endswith(".tmp.log"))
+    # The ECO variant's logs lie beside the base ones
+    eco = os.path.join(os.path.dirname(os.path.normpath(folder)), "eco")
+    files += sorted(path for path in glob.glob(eco + "/*.log") if not path.endswith(".tmp.log"))
     for path in files:
         for line in open(path, errors="replace"):
-            found = INSERTED.search(line)
-            if found:
-                total += int(found.group(1))
+            for pattern in INSERTED:
+                found = pattern.search(line)
+                if found:
+                    total += int(found.group(1))
     return total, len(files)
 
 

@@ -12,82 +12,87 @@ queue, gather, dispatch, merger and an AHB-Lite register slave. The block has
 
 <img src="doc/images/angle_cfar_routed.png" alt="routed top" width="240">
 
-The picture is the routed top of run R5 after its ECO, the four engines east
+The picture is the routed top of run R7 after its ECO, the four engines east
 of the spine (`klayout -zz -r scripts/layout_picture.py -rd gds=... -rd
 png=...` draws it from the GDS).
 
-**Release 1.0 candidate, not closed.** From a fresh clone of commit a9fbd92
-with an empty `build/`, `make signoff` rebuilt both levels to GDS with both
-ECOs (runs E6 and R5), and `make handoff` wrote the hand-off views. Both
-levels have SIGNOFF PASS, with the outline fixed at RTL freeze as a goal,
-and flat timing over both levels passes in every mode and corner. Three own
-checks miss their targets in that build (below), so the release is not
-declared. Later commits change only documents and the sign-off record. The
-RTL is frozen at commit 5551111. `signoff/pending` lists nothing. The run is
-recorded in [runs/r5_release.rst](runs/r5_release.rst).
+**Release 1.0, at commit 5a421f5.** From a fresh clone of that commit with
+an empty `build/`, one uninterrupted `make signoff` rebuilt both levels to
+GDS with both ECOs (runs E8 and R7), gave SIGNOFF PASS at both levels with
+the outline fixed at RTL freeze as a goal, passed every own check (`make
+checks-all`), and wrote the hand-off (`make handoff`), in 6,753 s at eight
+threads. Later commits change only documents, excerpts, the picture and the
+hold-buffer check's count (see below). The RTL is frozen at commit 5551111.
+`signoff/pending` lists nothing. The run is recorded in
+[runs/r7_release.rst](runs/r7_release.rst).
 
 ## Targets and results
 
-Every figure comes from the release run (E6 and R5, commit a9fbd92) unless
+Every figure comes from the release run (E8 and R7, commit 5a421f5) unless
 the row says otherwise. The flat figures come from the project's own
 scripts (`make checks-all`), which read both netlists as sign-off exported
 them, with each instance's extracted parasitics.
 
-| Target | Limit | Measured in E6 and R5 |
+| Target | Limit | Measured in E8 and R7 |
 |---|---|---|
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks (with `--record`) |
-| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 32 checks, setup +0.110 ns, hold +0.026 ns |
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, setup +0.088 ns, hold +0.072 ns |
 | Outline, both levels | goal `die_area_um2` | met: 1738.08 x 3228.12 um and 1290.24 x 778.68 um |
 | Throughput, `bench_cycles_per_cell` | at most 260 | 256.2 |
-| Flat setup over both levels, `func` and `shift`, slow corner | 0 ns or more | +0.077 ns |
-| Flat hold over both levels, `func` and `shift`, fast corner | 0 ns or more | +0.045 ns |
-| Clock insertion delay, `clk` port to any core sink | at most 5.1 ns | 3.967 ns |
-| Clock skew over both levels and all four engines | at most 0.6 ns | 0.356 ns |
-| `clk` to each engine clock pin | at most 2.7 ns | 2.514 to 2.592 ns |
-| Engine clock pins, from `clk` | within 0.1 ns | 0.078 ns apart |
-| Engine clock pin to its latest sink, each instance | at most 1.2 ns | 1.184 to 1.187 ns |
-| Spread inside each engine | at most 0.25 ns | **0.279 ns, missed** |
-| Top sinks against the mean engine register arrival | within 0.15 ns | **0.155 ns early, missed** |
+| Flat setup over both levels, `func` and `shift`, slow corner | 0 ns or more | +0.088 ns |
+| Flat hold over both levels, `func` and `shift`, fast corner | 0 ns or more | +0.034 ns |
+| Clock insertion delay, `clk` port to any core sink | at most 5.1 ns | 3.951 ns |
+| Clock skew over both levels and all four engines | at most 0.6 ns | 0.287 ns |
+| `clk` to each engine clock pin | at most 2.7 ns | 2.488 to 2.576 ns |
+| Engine clock pins, from `clk` | within 0.1 ns | 0.089 ns apart |
+| Engine clock pin to its latest sink, each instance | at most 1.2 ns | 1.184 to 1.186 ns |
+| Spread inside each engine | at most 0.25 ns | 0.199 ns |
+| Top sinks against the mean engine register arrival | within 0.15 ns | 0.085 ns before to 0.142 ns after |
 | Engine in place against its views, every corner | within 0.02 ns | 0.010 ns at most |
-| Partition port budgets, each instance, both modes | the budgets file | **one missed**: 0.071 ns against a least input delay of 0.1 ns |
-| Hold buffers, share of standard-cell area | under 10% | 1.04% (engine 0.78%, top 2.28%) |
-| Static IR drop per rail, both levels summed | at most 3% | 0.081% (`VDD`), 0.073% (`VSS`) |
+| Partition port budgets, each instance, both modes | the budgets file | all 72 figures met in each mode |
+| Hold delay cells, share of standard-cell area | under 10% | 1.15% (engine 0.79%, top 2.87%) |
+| Static IR drop per rail, both levels summed | at most 3% | 0.067% (`VDD`), 0.087% (`VSS`) |
 | Engine utilization at placement | 52% | 51.6% |
 | Channels between engines | at most 30 um | 29.82 um |
-| Placed cells over all levels, without tap, fill and antenna | about 98,000 (specification) | 97,834 (engine 21,017, top 13,766) |
+| Placed cells over all levels, without tap, fill and antenna | about 98,000 (specification) | 97,880 (engine 21,018, top 13,808) |
 | Synthesized cells over all levels, `all_levels_cells` | | 73,184 |
 | Coverage, lines and branches | 90% each | 100%, 99.4% |
 | Mutants caught, all and control logic | | 96.7%, 85% |
 
-The excerpts are in [runs/excerpts/](runs/excerpts): `signoff_r5.txt`,
-`own_checks_r5.txt`, `clock_report_r5.rst`, `budget_report_func_r5.rst`,
-`budget_report_shift_r5.rst`, `cell_count_r5.txt` and
-`handoff_manifest_r5.txt`. The engine's own sign-off reads a clock latency
-(`clock_latency_ns`) of 1.24 ns: it is the mean register arrival with the
-5% derate and the port driver that sign-off allows on `clk`
-(`sg13g2_buf_4`), where the top drives it with `sg13g2_buf_16`. The budget
-is stated and judged in place (specification, Clocks and resets).
+The excerpts are in [runs/excerpts/](runs/excerpts): `signoff_r7.txt`,
+`own_checks_r7.txt`, `clock_report_r7.rst`, `budget_report_func_r7.rst`,
+`budget_report_shift_r7.rst`, `cell_count_r7.txt`, `hold_buffers_r7.txt`,
+`checks_bad_r7.txt` and `handoff_manifest_r7.txt`. The engine's own
+sign-off reads a clock latency (`clock_latency_ns`) of 1.24 ns: it is the
+mean register arrival with the 5% derate and the port driver that sign-off
+allows on `clk` (`sg13g2_buf_4`), where the top drives it with
+`sg13g2_buf_16`. The budget is stated and judged in place (specification,
+Clocks and resets).
 
 ## What is closed, open and estimated
 
-- Closed in E6 and R5: sign-off of both levels with the outline goal,
-  flat timing, insertion delay, skew, every engine pin row, each engine's
-  pin to latest sink, agreement of the engine's views with the engine in
-  place at every corner, hold buffers, IR drop, floorplan, TopMetal2
-  spacing, four-state simulation, scan shift through all 20 chains, the
-  register crossing reset sweep, and the hand-off views.
-- Open: the spread inside each engine (0.279 ns against 0.25 ns), one top
-  register 5 ps before its window, and one dispatch input 0.029 ns under its
-  least input delay. `make checks-all` fails on these. `make signoff` did
-  not run uninterrupted: the top's sign-off first failed its `record` check
-  on R4's recorded figures and was run again with `--record`, and the own
-  checks and the hand-off were then run in the same build.
+- Closed in E8 and R7: sign-off of both levels with the outline goal, flat
+  timing, every row of the clock latency budget, agreement of the engine's
+  views with the engine in place at every corner, the partition budgets of
+  every instance in both modes, hold delay cells, IR drop, floorplan,
+  TopMetal2 spacing, four-state simulation, scan shift through all 20
+  chains, the register crossing reset sweep, the cell count and the
+  hand-off views. `make checks-bad` ran on the same build, and each check
+  failed its bad input.
+- Changed after the release run: the hold-buffer check counted only the
+  hold repair's buffers in that run (0.99% in all). It now also counts the
+  project's own hold delay cells (the top's 211 engine input cells and the
+  engine ECO's two), and its run on the release build gives the 1.15% in
+  the table.
+- Thin margins: the latest top sink is 8 ps inside its window, the engine
+  pins 11 ps inside theirs, and the top's sign-off hold is +0.026 ns.
 - Estimated: the IR figure assumes every TopMetal2 strap pin is fed. The
   SRAMs are timed by the kit's views, whose fast corner is at -55 C, and
   nominal extraction rules scaled by 1.12 and 0.88 stand in for corner
   rules. Sign-off's crossing check does not search shift mode; the scan
   shift simulation covers the reset bypass there. No clock-path slew script
-  exists, because the SDCs set no `set_max_transition -clock_path`.
+  exists, because the SDCs set no `set_max_transition -clock_path`. No
+  simulation with back-annotated delays was run, and no silicon exists.
 
 ## What is needed
 
@@ -111,7 +116,7 @@ is stated and judged in place (specification, Clocks and resets).
 | `make engine-views`, `make top-views` | each level's LEF and one Liberty view a corner, each in a session of its own, from sign-off's parasitics |
 | `make cfg-sync-reset`, `make cfg-sync-reset-bad` | resets of either clock domain across every cycle of a register crossing, and the same bench on broken copies |
 | `make checks-all`, `make checks-bad` | the project's own sign-off checks on both levels (flat timing, clock report, partition budgets, hold buffers, IR, floorplan, TopMetal2, four-state, scan, cell count), and each on a bad input that it must fail |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff`, the project's own checks and the hand-off |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each, the project's own checks and the hand-off; a failed sign-off is kept in `build/signoff_status` and fails the target at the end |
 | `make handoff` | builds the hand-off of both levels in `build/handoff` (GDS, LEF, Liberty and SPEF a corner, netlist, SDC, partition budgets, reports, manifest); see the integration notes |
 | `bash .ci/run` | what CI runs |
 
