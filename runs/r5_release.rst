@@ -1,5 +1,8 @@
-E6 and R5: clean rebuild and release 1.0
-=========================================
+E6 and R5: clean rebuild, release candidate
+===========================================
+
+This build missed three own checks, so release 1.0 was not declared on it;
+the release run is E8 and R7 (``r7_release.rst``).
 
 E6 (engine) and R5 (top) are one ``make signoff`` from a fresh clone of
 commit a9fbd92 with an empty build folder, on the frozen RTL. The flow ran with eight threads (``make signoff
