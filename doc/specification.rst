@@ -294,6 +294,39 @@ channels of 29.82 um and the core margins make the die 3228.12 um tall, and
 the spine, the engine and the margins make it 1738.08 um wide, so the die is
 5.61 mm2 at a ratio of 1.86 to 1.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in their base layers, so that a logic fix
+found after tape-out changes metal and via masks only. The flow places them
+after global placement (``flow/scripts/place_spares.tcl``) as clusters, each
+site chosen so that every register of the level has a cluster within about
+100 um. The sites are chosen greedily on a 20 um grid over the rows, each
+reaching the most registers still more than 95 um from a cluster. Every cluster holds one each of a two-input NAND, NOR, AND and OR, an
+inverter, a buffer, an XOR, a 2:1 mux, an AOI21, an OAI21 and a hold delay
+cell (``sg13g2_dlygate4sd1_1``). Their inputs are tied low through tie cells
+of at most eight loads each, their outputs are left open, and they are held
+against repair and removal.
+
+Each engine cluster and every second top cluster also holds one spare flop
+(``sg13g2_dfrbpq_1``). A change that needs state must find a flop whose
+clock pin is already on the balanced tree, because a clock connection added
+in metal would arrive outside the clock budget. The spare flop's clock pin is
+therefore joined to the clock before the tree is built, so it is a sink of
+the tree and is counted as one in the clock report. Its D and reset pins are
+tied low, so it holds 0 and draws only clock power. It stays outside the scan
+chains, so a change that uses one adds an unscanned register. The top's
+registers lie along the whole 3.2 mm spine and beside the engines' ports, so
+the top needs more clusters for fewer registers, and a flop in every second
+cluster keeps its spare area near that of an engine.
+
+A metal-only change reconnects spares with Via1 and the routing layers
+above it: Metal2 to Metal5 in an engine, and Metal2 to TopMetal1 at the top.
+The base layers, from the wells to Cont and Metal1, stay exactly as
+taped out, fill cells and any base-layer fill included. The change is made
+as a scripted ECO on the routed database: the new connections are routed
+incrementally, and the spare's tie net is released first.
+
 Power
 -----
 

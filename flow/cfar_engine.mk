@@ -30,13 +30,13 @@ ENGINE_SYNTH_INPUTS = $(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_SDC_BUDGETS) $(addpre
 ENGINE_FLOORPLAN_INPUTS = $(ENGINE_SDC) $(ENGINE_SDC_BUDGETS) flow/floorplan/engine_floorplan.py \
   flow/cfar_engine/pdn.tcl $(addprefix $(ENGINE_HOOKS)/,make_tracks.tcl fastroute.tcl cut_rows.tcl \
   floorplan_generate.tcl scan_replace.tcl check_grid.tcl check_macros.tcl)
-ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_HOOKS)/,post_global_place.tcl scan_stitch.tcl \
+ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_HOOKS)/,post_global_place.tcl scan_stitch.tcl place_spares.tcl \
   buffer_macro_pins.tcl check_legal.tcl)
 ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_HOOKS)/,pre_cts.tcl clone_clock_gates.tcl post_cts.tcl \
   hang_macro_clocks.tcl split_clock_fanout.tcl pad_early_sinks.tcl)
 ENGINE_ROUTE_INPUTS =
 ENGINE_FINAL_INPUTS =
-ENGINE_ABSTRACT_INPUTS = $(ENGINE_HOOKS)/write_views.tcl
+ENGINE_ABSTRACT_INPUTS = $(addprefix $(ENGINE_HOOKS)/,write_views.tcl pin_antennas.py)
 
 # Run a stage if its key changed: 1 stage, 2 stage before, 3 inputs, 4 output, 5 commands
 define engine_stage

@@ -343,11 +343,14 @@ def trace_back_to_port(net, depth=0):
 def check_scan(checks, block, rules):
     data_pin = rules["scan_data_pin"]
     flops = [inst for inst in block.getInsts() if inst.getMaster().findMTerm(data_pin) is not None]
+    # Spare flops stay outside the chains until a change wires them
     plain = [inst.getName() for inst in block.getInsts()
              if not inst.getMaster().isBlock() and inst.getMaster().findMTerm(data_pin) is None
              and inst.getMaster().findMTerm("RESET_B") is not None and inst.getMaster().findMTerm("D") is not None]
-    checks.report("scan flops", not plain, "%d scan flops%s" % (
-        len(flops), "; not scan: %s" % plain[:5] if plain else ", no plain flop"))
+    spares = [name for name in plain if name.startswith("spare_")]
+    plain = [name for name in plain if not name.startswith("spare_")]
+    checks.report("scan flops", not plain, "%d scan flops, %d spare flops outside the chains%s" % (
+        len(flops), len(spares), "; not scan: %s" % plain[:5] if plain else ", no other plain flop"))
 
     enables = [inst.getName() for inst in flops
                if inst.findITerm(rules["scan_enable_pin"]).getNet() is None

@@ -92,6 +92,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # row segments beside the reorder SRAMs (DPL-0033), so only legalization runs.
 export ENABLE_DPO = 0
 
+# Spare cells for a metal-only change: clusters after global placement,
+# inputs tied low, so that every register has one within SPARE_RADIUS um.
+# The listed kinds are the least that a small logic change needs.
+export SPARE_CELLS = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_inv_1 sg13g2_buf_1 \
+  sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_dlygate4sd1_1
+export SPARE_FLOP = sg13g2_dfrbpq_1
+export SPARE_TIE_CELL = sg13g2_tielo
+export SPARE_TIE_FANOUT = 8
+export SPARE_RADIUS = 95
+export SPARE_GRID = 20
+export SPARE_CLUSTER_WIDTH = 20
+export SPARE_CLOCK_PORT = clk
+# A spare flop in every second cluster: the top's registers lie along the
+# whole spine, so it needs more clusters for fewer registers than an engine
+export SPARE_FLOP_EVERY = 2
+
 # Repair slew and load with 20% to spare: routed wires read longer than the
 # placement estimate, and sign-off reads them at max RC
 export SLEW_MARGIN = 20

@@ -1,7 +1,10 @@
-# SRAM ties, scan stitch and checks after global placement
+# SRAM ties, scan stitch, spares and checks after global placement
 
 source $::env(TOP_FLOW_DIR)/group_sram_ties.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+if { [env_var_exists_and_non_empty SPARE_CELLS] } {
+  source $::env(FLOW_SCRIPTS)/place_spares.tcl
+}
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/check_macros.tcl
 

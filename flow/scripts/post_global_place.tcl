@@ -5,6 +5,9 @@ if { [env_var_exists_and_non_empty MACRO_INPUT_BUFFER]
      || [env_var_exists_and_non_empty MACRO_OUTPUT_BUFFER] } {
   source $::env(FLOW_SCRIPTS)/buffer_macro_pins.tcl
 }
+if { [env_var_exists_and_non_empty SPARE_CELLS] } {
+  source $::env(FLOW_SCRIPTS)/place_spares.tcl
+}
 estimate_parasitics -placement
 
 # Stop on unconstrained endpoints, unclocked registers, loops and the like
