@@ -78,6 +78,27 @@ engine-views:
 	    VIEWS_SPEF=$(abspath $(ENGINE_VIEWS_SPEF_DIR))/$$full.spef RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
+# The engine's LEF without its antenna values, first with one pin renamed,
+# then with test_mode not named as unread: pin_antennas.py must refuse both
+.PHONY: checks-bad-pin-antennas
+checks-bad-pin-antennas:
+	@mkdir -p $(CHECKS_BAD)
+	grep -v ANTENNA $(ENGINE_VIEWS_DIR)/cfar_engine.lef > $(CHECKS_BAD)/cfar_engine_abstract.lef
+	sed 's/^  PIN disp_ready$$/  PIN disp_ready_renamed/; s/^  END disp_ready$$/  END disp_ready_renamed/' \
+	  $(CHECKS_BAD)/cfar_engine_abstract.lef > $(CHECKS_BAD)/cfar_engine_renamed.lef
+	! cmp -s $(CHECKS_BAD)/cfar_engine_abstract.lef $(CHECKS_BAD)/cfar_engine_renamed.lef
+	$(CHECKS_PIN) openroad -python -no_splash -exit flow/scripts/pin_antennas.py \
+	  --odb $(CHECKS_ENGINE_RESULTS)/6_final.odb --lef $(CHECKS_BAD)/cfar_engine_renamed.lef \
+	  --out $(CHECKS_BAD)/cfar_engine_renamed_out.lef --table $(CHECKS_BAD)/cfar_engine_renamed_antennas.txt \
+	  --unread test_mode > $(CHECKS_BAD)/pin_antennas_renamed.log 2>&1; test $$? -ne 0
+	grep 'FAIL, LEF pin disp_ready_renamed matches no pin' $(CHECKS_BAD)/pin_antennas_renamed.log
+	$(CHECKS_PIN) openroad -python -no_splash -exit flow/scripts/pin_antennas.py \
+	  --odb $(CHECKS_ENGINE_RESULTS)/6_final.odb --lef $(CHECKS_BAD)/cfar_engine_abstract.lef \
+	  --out $(CHECKS_BAD)/cfar_engine_unread_out.lef --table $(CHECKS_BAD)/cfar_engine_unread_antennas.txt \
+	  > $(CHECKS_BAD)/pin_antennas_unread.log 2>&1; test $$? -ne 0
+	grep 'input test_mode reaches no gate' $(CHECKS_BAD)/pin_antennas_unread.log
+	@echo "checks-bad-pin-antennas: failed as it must"
+
 # Full sign-off of both levels from a clean checkout. A failed sign-off run
 # is written down and the build goes on, so that one run gives every result:
 # each level's verdict is kept in build/signoff_status, and make signoff
@@ -115,12 +136,14 @@ signoff: signoff-top
 # HANDOFF_VIEWS is DESTINATION=SOURCE.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_REPORTS ?= $(CHECKS_OUT)/clocks/clock_report.rst $(CHECKS_OUT)/budgets/budget_report_func.rst \
-  $(CHECKS_OUT)/budgets/budget_report_shift.rst $(CHECKS_OUT)/cells/cell_count.txt
+  $(CHECKS_OUT)/budgets/budget_report_shift.rst $(CHECKS_OUT)/cells/cell_count.txt \
+  $(CHECKS_OUT)/worst_paths/worst_paths.txt
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(firstword $(subst _, ,$(corner))).spef=$(2)/$(corner).spef)
 HANDOFF_VIEWS = \
   cfar_engine/cfar_engine.gds=$(ENGINE_ECO_RESULTS)/6_final.gds \
   cfar_engine/cfar_engine.lef=$(ENGINE_VIEWS_DIR)/cfar_engine.lef \
+  cfar_engine/cfar_engine_antennas.txt=$(ENGINE_VIEWS_DIR)/cfar_engine_antennas.txt \
   $(foreach corner,slow typ fast,cfar_engine/cfar_engine_$(corner).lib=$(ENGINE_VIEWS_DIR)/cfar_engine_$(corner).lib) \
   cfar_engine/cfar_engine.v=$(BUILD)/signoff/cfar_engine/layout/final.v \
   $(call handoff_spef,cfar_engine,$(BUILD)/signoff/cfar_engine/parasitics) \
@@ -129,6 +152,7 @@ HANDOFF_VIEWS = \
   $(foreach corner,slow typ fast,cfar_engine/cfar_engine_clock_$(corner).txt=$(ENGINE_VIEWS_DIR)/cfar_engine_clock_$(corner).txt) \
   angle_cfar/angle_cfar.gds=$(TOP_ECO_RESULTS)/6_final.gds \
   angle_cfar/angle_cfar.lef=$(TOP_VIEWS_DIR)/angle_cfar.lef \
+  angle_cfar/angle_cfar_antennas.txt=$(TOP_VIEWS_DIR)/angle_cfar_antennas.txt \
   $(foreach corner,slow typ fast,angle_cfar/angle_cfar_$(corner).lib=$(TOP_VIEWS_DIR)/angle_cfar_$(corner).lib) \
   angle_cfar/angle_cfar.v=$(BUILD)/signoff_top/layout/final.v \
   $(call handoff_spef,angle_cfar,$(BUILD)/signoff_top/parasitics) \

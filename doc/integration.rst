@@ -31,6 +31,9 @@ anything if a view is missing, and names each one.
    * - LEF abstract
      - ``angle_cfar.lef``
      - ``cfar_engine.lef``
+   * - Antenna areas of the pins
+     - ``angle_cfar_antennas.txt``
+     - ``cfar_engine_antennas.txt``
    * - Liberty, one file a corner
      - ``angle_cfar_{slow,typ,fast}.lib``
      - ``cfar_engine_{slow,typ,fast}.lib``
@@ -50,8 +53,17 @@ anything if a view is missing, and names each one.
      -
      - ``cfar_engine_clock_{slow,typ,fast}.txt``
 
-The reports folder holds the clock report and the per-instance budget
-report. The corners are the kit's ``slow_1p08V_125C`` for setup,
+Both LEF abstracts give every signal input its ``ANTENNAGATEAREA``, the
+gate area that the pin's net reaches inside the level, and every output its
+driver's ``ANTENNADIFFAREA``. An input whose net inside reaches an antenna
+diode carries the diode's area as ``ANTENNADIFFAREA`` too. The abstract
+writer gives no antenna values, so ``flow/scripts/pin_antennas.py`` adds
+them from the routed database, and ``*_antennas.txt`` lists them a pin a
+line. The LEF gives no partial metal area, so your antenna check counts only
+your own wire on a net that crosses the block's edge.
+
+The reports folder holds the clock report, the per-instance budget report,
+the cell count and the five worst paths of each check. The corners are the kit's ``slow_1p08V_125C`` for setup,
 ``typ_1p20V_25C``, and ``fast_1p32V_m40C`` for hold. The SRAMs are
 characterised by the kit at -55 C for the fast corner, so their fast views
 are used as they are. The slow and fast parasitics are sign-off's extraction

@@ -1,9 +1,10 @@
 # Antenna cells at the engines' edges
 
-# The engine's abstract carries no antenna values, so a long top wire into
-# an engine input, or out of an engine output into a gate, can break the
-# antenna rule in the GDS while check_antennas passes. Put an antenna cell
-# beside each engine input and beside each gate that an engine drives.
+# The engine's LEF gives each input's gate area and each output's driver
+# diffusion, but not the metal that each pin's net has inside the engine, so
+# the top's check sees only the top's share of a net that crosses the edge.
+# Put an antenna cell beside each engine input and beside each gate that an
+# engine drives.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -38,7 +38,17 @@ file mkdir $::env(VIEWS_DIR)
 set liberty $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $liberty
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+set abstract $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_abstract.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+
+# Add the pins' antenna areas to the LEF
+# The engines' gate areas come from their own LEF as the top's flow read it.
+# ahb_trans[0] is not read, since a slave with no wait state treats NONSEQ
+# and SEQ alike.
+exec $::env(OPENROAD_EXE) -no_splash -python -exit $::env(FLOW_SCRIPTS)/pin_antennas.py \
+  --odb $database --lef $abstract --out $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef \
+  --table $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_antennas.txt --unread {ahb_trans[0]} >@ stdout 2>@ stderr
+file delete $abstract
 
 # Measure the clock tree paths of clk. write_timing_model takes them through
 # the engines' clock pins and can give a minimum above the maximum, so they

@@ -41,8 +41,18 @@ if { $stage >= 4 } {
 file mkdir $::env(VIEWS_DIR)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+set abstract $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_abstract.lef
+write_abstract_lef -bloat_occupied_layers $abstract
 puts "write_views: $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib from $stem"
+
+# Add the pins' antenna areas to the LEF
+# write_abstract_lef writes none, and without them the top's antenna repair
+# and check_antennas pass over every engine pin. test_mode is declared but
+# not read inside the engine, so it alone reaches no gate.
+exec $::env(OPENROAD_EXE) -no_splash -python -exit $::env(FLOW_SCRIPTS)/pin_antennas.py \
+  --odb $::env(RESULTS_DIR)/$stem.odb --lef $abstract --out $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef \
+  --table $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_antennas.txt --unread test_mode >@ stdout 2>@ stderr
+file delete $abstract
 
 # Record the clock arrivals after clk without derates: the top balances its
 # sinks to the mean register arrival
