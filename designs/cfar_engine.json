@@ -30,28 +30,9 @@
     "sync": false
   },
   "bench": {
-    "top": "angle_cfar_tb",
-    "instance": "dut.u_engine0",
+    "top": "cfar_engine_tb",
     "files": [
-      "rtl/sram_sp_256x64.sv",
-      "rtl/sync_bit.sv",
-      "rtl/reset_sync.sv",
-      "rtl/reset_register.sv",
-      "rtl/event_counter.sv",
-      "rtl/ahb_regs.sv",
-      "rtl/cfg_sync.sv",
-      "rtl/desc_queue.sv",
-      "rtl/gather.sv",
-      "rtl/dispatch.sv",
-      "rtl/disp_repeater.sv",
-      "rtl/res_repeater.sv",
-      "rtl/merger.sv",
-      "rtl/angle_cfar.sv",
-      "tb/spectrum_memory.sv",
-      "tb/descriptor_source.sv",
-      "tb/target_monitor.sv",
-      "tb/ahb_master.sv",
-      "tb/angle_cfar_tb.sv"
+      "tb/cfar_engine_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -60,15 +41,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers +seed=11",
-      "+test=directed +seed=12",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=reset_core +seed=4",
-      "+test=reset_fabric +seed=5",
-      "+test=reset_sweep +seed=6 +verilator+rand+reset+2",
-      "+test=late_memory +seed=7"
+      "+test=directed +seed=21",
+      "+test=back_to_back +seed=22",
+      "+test=back_to_back +seed=28",
+      "+test=held_result +seed=23",
+      "+test=held_result +seed=29",
+      "+test=random +seed=24",
+      "+test=random +seed=25",
+      "+test=random +seed=26",
+      "+test=reset +seed=27 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,13 +1,15 @@
 Verification
 ============
 
-The block is verified at its ports by one self-checking testbench,
+The block is verified at its ports by a self-checking testbench,
 ``angle_cfar_tb``, written from the specification and the interface
-description. Every engine is tested where it stands, inside the top. Each
+description, in which every engine is tested where it stands. A second
+testbench, ``cfar_engine_tb``, drives one engine at the partition interface,
+with cases that the top never produces (see Engine testbench below). Each
 target record is compared with the reference model (``model/cfar_model.py``)
 detection by detection, through vectors that ``tests/gen_cases.py`` writes
-into ``tests/cases``. You run it with ``make bench``, and sign-off runs the
-same bench on the RTL, on the netlists and under mutation.
+into ``tests/cases``. You run both with ``make bench``, and each level's
+sign-off runs its testbench on the RTL, on the netlists and under mutation.
 
 Runs
 ----
@@ -53,15 +55,15 @@ cleared yet.
 Coverage and mutants
 --------------------
 
-The last sign-off run of the bench, coverage and mutants (``signoff run
+The last sign-off run of the top's bench, coverage and mutants (``signoff run
 signoff/angle_cfar.toml --only bench,coverage,mutants``) gave 100% of lines
 and 99.4% of branches, and caught 29 of 30 mutants over all modules and 17 of
 20 in control logic. The three branches not reached are the test-mode arms of
 the reset bypasses, which the functional bench never selects, and one arm of
 the engine sequencer.
 
-Four mutants survive. Each changes nothing that can be seen at the ports, for
-the reason given.
+Four of the top's mutants survive. Each changes nothing that can be seen at
+the ports, for the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +83,128 @@ the reason given.
    * - ``sram_sp_256x64``: read enable held high during writes
      - The SRAM passes the written word to its output, and the merger never
        uses the read data of a cycle in which that bank was written.
+
+Engine testbench
+~~~~~~~~~~~~~~~~
+
+The engine's own sign-off (``signoff/cfar_engine.toml``) runs a second
+testbench, ``cfar_engine_tb``, on the engine alone, and ``make bench`` runs
+it after the top's. Two cases of the partition interface never arise inside
+the top. The merger grants every waiting engine in turn and the reorder
+buffer takes every result, so an engine's ``res_ready`` is low for a few
+cycles at most. The dispatch deals to the engines in turn, so the words of
+three other detections come between two detections of one engine, and the
+engine has ended the vertical pass and refine of the first before the second
+has filled its bank. The refine of one detection therefore never meets the
+horizontal pass of the next. Both cases are legal at the engine's ports, and
+the four engine mutants that survived the top's bench all lie in the logic
+that only these cases reach.
+
+The testbench deals detections as the top does. A start goes out only while
+``disp_ready`` is high, ``disp_ready`` is then ignored for 8 cycles, and the
+256 words of a detection follow in order, from the cycle after its start and
+after the last word of the detection before. It takes the spectra and
+parameter sets of ``tests/cases`` and checks every transfer against the
+reference model's records, with the range and Doppler index of the start,
+and its tag, count and last flag. It also checks the hold rule of an offered
+result, that ``disp_ready`` and ``res_valid`` are low in reset, and that
+``disp_ready`` is low by the second edge after both banks are taken and high
+again by the second edge after a bank is freed. The engine frees a bank in
+the cycle in which it offers the detection's first result, and the
+testbench counts the banks that way. A watchdog ends every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``workload``
+     - 16 detections at K = 4 (the workload's parameter set), one every
+       1,024 cycles as an engine receives them in the top, with
+       ``res_ready`` high. Gives the engine's activity for power.
+   * - ``directed``
+     - Each directed spectrum under each of the 13 parameter sets, dealt
+       without pause.
+   * - ``back_to_back`` (two seeds)
+     - Pairs and triples dealt back to back in both bank orders, the first
+       with one to four kept peaks, so that refine reads one bank while the
+       horizontal pass reads the other. Then 12 detections at K = 4 without
+       pause, where each must take at most 1,024 cycles.
+   * - ``held_result`` (two seeds)
+     - ``res_ready`` held low from before a burst for 1 to 1,600 cycles
+       while the next two detections are dealt, so that in most rounds the
+       next horizontal pass ends with the burst still held. Bursts of 0 to 4
+       records.
+   * - ``random`` (three seeds)
+     - Random spectra and parameter sets, noise on the dispatch fields
+       between starts and on the word fields between words, gaps before
+       starts and between words, short and long stalls on ``res_ready``,
+       and one burst held over three detections.
+   * - ``reset``
+     - ``rst_n`` for 1 to 4 cycles at a random point of three detections in
+       flight (fill, passes, refine or a held burst), 14 times from a random
+       power-on state, each followed by two detections dealt in the first
+       cycle that ``disp_ready`` allows.
+
+The engine's sign-off run of the bench, coverage and mutants with this
+testbench (``signoff run signoff/cfar_engine.toml --only
+design,bench,coverage,mutants``) gave 100% of lines and of branches, and
+caught 29 of 30 mutants over all modules and 18 of 20 in control logic. The
+ten runs took 1.1 s of simulation together in that run. Sign-off's gate
+simulation of the same runs (``--only gatesim``) passed on the synthesized
+and the final engine netlists. At K = 4 the engine takes 906 cycles a
+detection when it is dealt without pause. Of the four mutants that
+the top's bench left, ``list_free`` stuck at 1 in the sequencer's wait
+(mutant 90) hangs the engine in ``held_result`` and ``random``, and the bank
+of refine stuck at 1 in bank 1's read select (mutant 106) gives wrong
+records in ``back_to_back`` and every run that deals without pause. The
+other two change nothing that can be seen at the engine's ports, and one
+more survives for the same reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``engine_vpass``: ``row_far`` never reset (22)
+     - The register follows ``vertical_guard``, which is reset, at every
+       edge. Only steps of a vertical pass read it, and the first pass
+       starts at least 519 cycles after a reset (256 words and the
+       horizontal pass).
+   * - ``engine_sequencer``: ``list_free`` stuck at 1 in
+       ``vertical_start`` (95)
+     - ``vertical_start`` then rises in every cycle of ``PASS_WAIT``. The state
+       still waits for ``list_free``, so the pass starts for real in the same
+       cycle as in the design, with the same parameters. Until then
+       ``list_free`` can only be low because a result burst is still waiting
+       for ``res_ready``, since refine ends at most 99 cycles after a vertical
+       pass (14 drain cycles, 21 for each kept peak and one to finish) and the
+       next horizontal pass ends 265 cycles after it at the earliest. The extra
+       pulses clear the valid flags of ``u_top4``, but ``u_result`` reads the
+       count only when a burst starts, ``u_refine`` is idle, and the kept keys
+       stay as they are. They also restart ``u_vpass`` at step 0 of walk 0 in
+       every cycle. Step 0 only reads the spectrum bank and the stored sums (a
+       read of a bank that is filling is dropped by the bank select). It is
+       never a test step or a window write, because a walk fills for 2K steps
+       (4 at K = 1) before it tests, and it cannot end the pass. Its pipeline
+       entries carry the first flag, so the real step 0 restarts the push count
+       and the outer sums after them, and the guard and raw lines that they
+       push are pushed out by the fill steps before the first test reads the
+       lines.
+   * - ``engine_sequencer``: the ``PASS_WAIT`` match of ``vertical_guard``
+       inverted (105)
+     - ``vertical_guard`` is then loaded in every cycle outside
+       ``PASS_WAIT`` in which ``list_free`` is high, and never in
+       ``PASS_WAIT``. It feeds only the guard decodes of ``u_vpass``, which
+       register it and are read only by steps in pipeline stages 3 and 4.
+       ``list_free`` is high throughout ``PASS_VERTICAL``, because refine
+       and the burst start only after the pass, so from the second cycle of
+       a pass the register holds the design's value. When ``list_free`` was
+       low through the whole horizontal pass and the wait, the first cycle
+       still holds the old value. The decodes then take the new one in the
+       third cycle of the pass, and the first step reaches stage 3 in the
+       fourth. Refine is busy through the 14 drain cycles after the pass,
+       so the value also holds until the pipeline is empty.
 
 Own sign-off checks
 -------------------

@@ -39,10 +39,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The top's reorder SRAM, for the top's bench that tests the engine in place
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
 # Scan flops and chains come in after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

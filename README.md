@@ -107,7 +107,7 @@ Clocks and resets).
 
 | Command | What it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs every bench run |
+| `make bench` | builds both testbenches (the top's and the engine's) with Verilator and runs every run of each |
 | `make check-model` | the reference model's self-check |
 | `make model` | the Murphi models of the gather protocol and the merger (outside CI) |
 | `make engine-place`, `make top-place` | one flow stage; each stage restarts from the database of the one before |
@@ -121,7 +121,8 @@ Clocks and resets).
 | `bash .ci/run` | what CI runs |
 
 The test command is `bash .ci/run`. It runs `signoff run --only
-lock,design,bench,coverage,mutants` on the top and the bench on the engine,
+lock,design,bench,coverage,mutants` on the top and on the engine, each with
+its own testbench,
 the reference model's self-check, the register crossing reset bench with its
 broken copies, the engine's flow through placement with its floorplan and
 scan check, and sign-off's early checks on both levels.
