@@ -45,7 +45,7 @@ endef
 
 # Every check in order, each run even when one before it failed
 CHECKS_TARGETS = checks-flat-timing checks-clocks checks-budgets checks-hold-buffers checks-ir checks-four-state \
-  checks-scan checks-floorplan checks-tm2 checks-cells
+  checks-scan checks-floorplan checks-tm2 checks-cells checks-worst-paths
 checks-all:
 	@failed=""; \
 	for target in $(CHECKS_TARGETS); do \
@@ -118,7 +118,8 @@ CHECKS_BAD = $(CHECKS_OUT)/bad
 .PHONY: checks-bad-flat-timing checks-bad-clocks checks-bad-hold-buffers checks-bad-ir checks-bad-four-state \
   checks-bad-scan checks-bad-tm2 checks-bad-floorplan
 checks-bad: checks-bad-flat-timing checks-bad-clocks checks-bad-budgets checks-bad-hold-buffers checks-bad-ir \
-  checks-bad-four-state checks-bad-scan checks-bad-tm2 checks-bad-floorplan checks-bad-cells
+  checks-bad-four-state checks-bad-scan checks-bad-tm2 checks-bad-floorplan checks-bad-cells checks-bad-worst-paths \
+  checks-bad-pin-antennas
 
 # Engine parasitics cut after the first 1,000 nets
 checks-bad-flat-timing:
@@ -291,3 +292,82 @@ checks-bad-budgets: checks-budgets-sessions
 	  --table $(CHECKS_BAD)/budget_report_unmatched.rst > $(CHECKS_BAD)/budgets_unmatched.log; test $$? -ne 0
 	grep 'no port matches disp_begin' $(CHECKS_BAD)/budgets_unmatched.log
 	@echo "checks-bad-budgets: failed as it must"
+
+# Worst paths of flat timing and of each level's sign-off, setup at the slow
+# corner and hold at the fast one, in each mode. Sign-off writes the reports
+# of the session that it judges by; a flat session runs here only where its
+# reports are missing.
+CHECKS_FLAT_TIMING ?= $(CHECKS_OUT)/flat_timing
+CHECKS_SETUP_CORNER = slow_1p08V_125C
+CHECKS_HOLD_CORNER = fast_1p32V_m40C
+CHECKS_SIGNOFF_engine = $(CHECKS_ENGINE_SIGNOFF)
+CHECKS_SIGNOFF_top = $(CHECKS_TOP_SIGNOFF)
+CHECKS_WORST_REPORTS = $(foreach mode,$(CHECKS_MODES),\
+  --report flat $(mode) setup $(CHECKS_SETUP_CORNER) $(CHECKS_FLAT_TIMING)/$(mode)_$(CHECKS_SETUP_CORNER)/setup.rpt \
+  --report flat $(mode) hold $(CHECKS_HOLD_CORNER) $(CHECKS_FLAT_TIMING)/$(mode)_$(CHECKS_HOLD_CORNER)/hold.rpt \
+  $(foreach level,engine top,\
+    --report $(level)_signoff $(mode) setup $(CHECKS_SETUP_CORNER) \
+      $(CHECKS_SIGNOFF_$(level))/timing/$(mode)/$(CHECKS_SETUP_CORNER)/setup.rpt \
+    --report $(level)_signoff $(mode) hold $(CHECKS_HOLD_CORNER) \
+      $(CHECKS_SIGNOFF_$(level))/timing/$(mode)/$(CHECKS_HOLD_CORNER)/hold.rpt))
+.PHONY: checks-worst-paths-sessions checks-worst-paths checks-bad-worst-paths
+checks-worst-paths-sessions:
+	@mkdir -p $(CHECKS_FLAT_TIMING)
+	@$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_SETUP_CORNER) $(CHECKS_HOLD_CORNER),\
+	  test -f $(CHECKS_FLAT_TIMING)/$(mode)_$(corner)/setup.rpt -a -f $(CHECKS_FLAT_TIMING)/$(mode)_$(corner)/hold.rpt || { \
+	    echo "flat_timing: $(mode) at $(corner), log $(CHECKS_FLAT_TIMING)/$(mode)_$(corner).log"; \
+	    FLAT_ENGINE_PORTS=1 $(call checks_flat_session,$(mode),$(corner),$(CHECKS_FLAT_TIMING)/$(mode)_$(corner)) \
+	      > $(CHECKS_FLAT_TIMING)/$(mode)_$(corner).log 2>&1; \
+	    tail -n 1 $(CHECKS_FLAT_TIMING)/$(mode)_$(corner).log; };))
+
+checks-worst-paths: checks-worst-paths-sessions
+	python3 scripts/worst_paths.py $(CHECKS_WORST_REPORTS) --out $(CHECKS_OUT)/worst_paths/worst_paths.txt
+
+# The engine's slow setup report from sign-off with one pin line garbled,
+# then with the slack of its third path cut out, then a hold report given
+# as a setup report, then a report that is not there
+CHECKS_WORST_BAD_SOURCE = $(CHECKS_ENGINE_SIGNOFF)/timing/func/$(CHECKS_SETUP_CORNER)/setup.rpt
+checks-bad-worst-paths:
+	@mkdir -p $(CHECKS_BAD)
+	awk '!done && / \^ .*\(sg13g2_/ { sub(/\(sg13g2_/, "[sg13g2_"); done = 1 } 1' $(CHECKS_WORST_BAD_SOURCE) \
+	  > $(CHECKS_BAD)/setup_garbled.rpt
+	! cmp -s $(CHECKS_WORST_BAD_SOURCE) $(CHECKS_BAD)/setup_garbled.rpt
+	python3 scripts/worst_paths.py --report engine_signoff func setup $(CHECKS_SETUP_CORNER) $(CHECKS_BAD)/setup_garbled.rpt \
+	  --out $(CHECKS_BAD)/worst_paths_garbled.txt > $(CHECKS_BAD)/worst_paths_garbled.log; test $$? -ne 0
+	grep 'FAIL, .*setup_garbled.rpt line [0-9]*: cannot parse' $(CHECKS_BAD)/worst_paths_garbled.log
+	awk '/^Startpoint/ { paths++ } !(paths == 3 && /slack \(/)' $(CHECKS_WORST_BAD_SOURCE) > $(CHECKS_BAD)/setup_no_slack.rpt
+	! cmp -s $(CHECKS_WORST_BAD_SOURCE) $(CHECKS_BAD)/setup_no_slack.rpt
+	python3 scripts/worst_paths.py --report engine_signoff func setup $(CHECKS_SETUP_CORNER) $(CHECKS_BAD)/setup_no_slack.rpt \
+	  --out $(CHECKS_BAD)/worst_paths_no_slack.txt > $(CHECKS_BAD)/worst_paths_no_slack.log; test $$? -ne 0
+	grep 'FAIL, .*lacks its arrival, required time or slack' $(CHECKS_BAD)/worst_paths_no_slack.log
+	python3 scripts/worst_paths.py --report engine_signoff func setup $(CHECKS_SETUP_CORNER) \
+	  $(CHECKS_ENGINE_SIGNOFF)/timing/func/$(CHECKS_HOLD_CORNER)/hold.rpt \
+	  --out $(CHECKS_BAD)/worst_paths_swapped.txt > $(CHECKS_BAD)/worst_paths_swapped.log; test $$? -ne 0
+	grep 'FAIL, .*holds min paths, where a setup report has only max paths' $(CHECKS_BAD)/worst_paths_swapped.log
+	python3 scripts/worst_paths.py --report engine_signoff func setup $(CHECKS_SETUP_CORNER) $(CHECKS_BAD)/no_such.rpt \
+	  --out $(CHECKS_BAD)/worst_paths_missing.txt > $(CHECKS_BAD)/worst_paths_missing.log; test $$? -ne 0
+	grep 'FAIL, no report' $(CHECKS_BAD)/worst_paths_missing.log
+	! test -f $(CHECKS_BAD)/worst_paths_garbled.txt -o -f $(CHECKS_BAD)/worst_paths_missing.txt
+	@echo "checks-bad-worst-paths: failed as it must"
+
+# Placement pictures of both levels from their routed databases, cells
+# coloured by unit, and their copies for the documents. The klayout module
+# lives in its own Python, so the cell list is written by OpenROAD first.
+CHECKS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECKS_ENGINE_RUN ?=
+CHECKS_TOP_RUN ?=
+CHECKS_PICTURES = $(CHECKS_OUT)/pictures
+.PHONY: checks-pictures doc-pictures
+checks-pictures:
+	@mkdir -p $(CHECKS_PICTURES)
+	$(CHECKS_PIN) openroad -python -no_splash -exit scripts/placement_picture.py dump \
+	  --odb $(CHECKS_TOP_RESULTS)/6_final.odb --port clk --out $(CHECKS_PICTURES)/top_placement.tsv
+	$(CHECKS_PIN) $(CHECKS_KLAYOUT_PYTHON) scripts/placement_picture.py draw --cells $(CHECKS_PICTURES)/top_placement.tsv \
+	  --png $(CHECKS_PICTURES)/top_placement.png $(if $(CHECKS_TOP_RUN),--run "$(CHECKS_TOP_RUN)")
+	$(CHECKS_PIN) openroad -python -no_splash -exit scripts/placement_picture.py dump \
+	  --odb $(CHECKS_ENGINE_RESULTS)/6_final.odb --port clk --out $(CHECKS_PICTURES)/engine_placement.tsv
+	$(CHECKS_PIN) $(CHECKS_KLAYOUT_PYTHON) scripts/placement_picture.py draw --cells $(CHECKS_PICTURES)/engine_placement.tsv \
+	  --png $(CHECKS_PICTURES)/engine_placement.png $(if $(CHECKS_ENGINE_RUN),--run "$(CHECKS_ENGINE_RUN)")
+
+doc-pictures: checks-pictures
+	cp $(CHECKS_PICTURES)/top_placement.png $(CHECKS_PICTURES)/engine_placement.png doc/images/

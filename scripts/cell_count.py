@@ -13,6 +13,7 @@ CATEGORIES = (
     ("clock", "clock tree"),
     ("hold", "hold buffers"),
     ("repair", "other repair buffers"),
+    ("spare", "spare cells"),
     ("tap", "tap cells"),
     ("fill", "fill and decap"),
     ("antenna", "antenna cells"),
@@ -25,8 +26,14 @@ PHYSICAL = ("tap", "fill", "antenna")
 MACROS = ("sram", "engine")
 
 # Same rule as the hold buffer check: repair_timing names its hold buffers
-# "hold<N>", and no other step uses that prefix.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# "hold<N>", the top's engine input step its delay cells
+# "engine_input_hold<N>" and the engine's ECO "eco_hold_<N>", and no other
+# step uses these names.
+HOLD_NAME = re.compile(r"^(hold\d+|engine_input_hold\d+|eco_hold_\d+)$")
+
+# Spare cells and the tie cells that hold their inputs are named
+# "spare_c<cluster>_..." by the flow
+SPARE_NAME = re.compile(r"^spare_")
 
 # The tree builder's own names. Every one of them must land in the clock tree
 # category, otherwise the net rule below has missed part of a tree.
@@ -193,6 +200,8 @@ def categorize(instance, level, engine_name, synthesized_names):
         return "unknown"
     if kind == "CORE_WELLTAP":
         return "tap"
+    if SPARE_NAME.match(instance.getName()):
+        return "spare"
     if master.isFiller() or kind == "CORE_SPACER" or DECAP_MASTER.search(master.getName()):
         return "fill"
     if kind == "CORE_ANTENNACELL":
@@ -295,27 +304,28 @@ def table(levels, copies):
     cells = [category for category in every if category not in MACROS + ("unknown",)]
 
     # List the categories, then the sums over them
-    rows = ["%-44s %8s %8s %17s" % ("Placed instances", "engine", "top", "top + %d x engine" % copies)]
+    rows = ["%-50s %8s %8s %17s" % ("Placed instances", "engine", "top", "top + %d x engine" % copies)]
     for category, title in CATEGORIES:
         if category == "unknown" and not (engine[0]["unknown"] or top[0]["unknown"]):
             continue
-        rows.append("%-44s %s" % (title, column([level[0][category] for level in (engine, top)])))
+        rows.append("%-50s %s" % (title, column([level[0][category] for level in (engine, top)])))
     for title, chosen in (
             ("total placed, macros included", every),
             ("standard cells", cells),
             ("without tap, fill and antenna", [c for c in cells if c not in PHYSICAL]),
-            ("without tap, fill, antenna, clock and hold",
-             [c for c in cells if c not in PHYSICAL + ("clock", "hold")])):
-        rows.append("%-44s %s" % (title, column([summed(level[0], chosen) for level in (engine, top)])))
+            ("without tap, fill, antenna and spare cells", [c for c in cells if c not in PHYSICAL + ("spare",)]),
+            ("without tap, fill, antenna, clock, hold and spares",
+             [c for c in cells if c not in PHYSICAL + ("clock", "hold", "spare")])):
+        rows.append("%-50s %s" % (title, column([summed(level[0], chosen) for level in (engine, top)])))
 
     # Add the synthesized counts
     rows.append("")
-    rows.append("%-44s %8s %8s %17s" % ("Synthesized netlist", "engine", "top", "top + %d x engine" % copies))
-    rows.append("%-44s %s" % ("cells, macros aside", column([level[1]["cells"] for level in (engine, top)])))
-    rows.append("%-44s %s" % ("cells, buffers and ties aside",
+    rows.append("%-50s %8s %8s %17s" % ("Synthesized netlist", "engine", "top", "top + %d x engine" % copies))
+    rows.append("%-50s %s" % ("cells, macros aside", column([level[1]["cells"] for level in (engine, top)])))
+    rows.append("%-50s %s" % ("cells, buffers and ties aside",
                               column([level[1]["cells"] - level[1]["buffers"] - level[1]["ties"]
                                       for level in (engine, top)])))
-    rows.append("%-44s %s" % ("macros", column([level[1]["macros"] for level in (engine, top)])))
+    rows.append("%-50s %s" % ("macros", column([level[1]["macros"] for level in (engine, top)])))
     return rows
 
 

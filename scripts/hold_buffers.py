@@ -19,6 +19,12 @@ LIMIT_PCT = 10.0
 # ("engine_input_hold<N>", counted in the clock tree stage's log) and the
 # engine's ECO on SRAM inputs ("eco_hold_<N>", in the ECO's log).
 HOLD_NAME = re.compile(r"^(hold\d+|engine_input_hold\d+|eco_hold_\d+)$")
+
+# Spare cells and their tie cells ("spare_c<cluster>_...") wait for later
+# ECOs. They count neither as hold cells nor as standard-cell area in the
+# share, and are listed on their own.
+SPARE_NAME = re.compile(r"^spare_")
+
 INSERTED = [re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers"),
             re.compile(r"^engine_input_hold: \d+ engine inputs, (\d+) delay cells"),
             re.compile(r"^eco: (\d+) SRAM input\(s\) delayed for hold")]
@@ -48,6 +54,8 @@ def measure(name, path):
     cells = 0.0
     hold = 0.0
     count = 0
+    spare = 0.0
+    spares = 0
     masters = set()
     for instance in block.getInsts():
         master = instance.getMaster()
@@ -56,6 +64,10 @@ def measure(name, path):
         if "decap" in master.getName() or master.getName().startswith("sg13g2_fill"):
             continue
         area = master.getWidth() * master.getHeight() / block.getDbUnitsPerMicron() ** 2
+        if SPARE_NAME.match(instance.getName()):
+            spare += area
+            spares += 1
+            continue
         cells += area
         if HOLD_NAME.match(instance.getName()):
             hold += area
@@ -63,6 +75,7 @@ def measure(name, path):
             masters.add(master.getName())
     print("hold_buffers: %s, %d hold buffers (%s), %.0f of %.0f um2" %
           (name, count, ", ".join(sorted(masters)) or "none", hold, cells))
+    print("hold_buffers: %s, %d spare cells, %.0f um2, outside the share" % (name, spares, spare))
     return cells, hold, count
 
 
