@@ -32,7 +32,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/floorplan.settings $(TOP_ROOT)/flow/angle_c
 	$(addprefix $(TOP_FLOW_HOOKS)/,scan_replace.tcl check_grid.tcl make_tracks.tcl set_rc.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/place.settings $(TOP_SDC) $(wildcard $(TOP_ENGINE_VIEWS)/cfar_engine_*.lib) \
 	$(addprefix $(TOP_OWN_HOOKS)/,post_global_place.tcl group_sram_ties.tcl check_inputs.tcl repair_place.tcl) \
-	$(addprefix $(TOP_FLOW_HOOKS)/,scan_stitch.tcl check_macros.tcl check_legal.tcl fastroute.tcl)
+	$(addprefix $(TOP_FLOW_HOOKS)/,scan_stitch.tcl place_spares.tcl check_macros.tcl check_legal.tcl fastroute.tcl)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/cts.settings $(TOP_ENGINE_VIEWS)/cfar_engine_clock_slow.txt \
 	$(addprefix $(TOP_OWN_HOOKS)/,clock_trunk.tcl split_clock_gates.tcl clock_balance.tcl hang_sram_clocks.tcl post_cts.tcl \
 	scan_enable_tree.tcl buffer_sram_inputs.tcl engine_input_hold.tcl) $(TOP_ROOT)/constraints/cfar_engine_budgets.sdc \

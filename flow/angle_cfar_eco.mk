@@ -12,11 +12,12 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/angle_cfar/$(TOP_ECO_VARIANT)
 TOP_ECO_WINDOW ?= 0.15
 TOP_ECO_MARGIN ?= 0.03
 # Trunk stages only where the engine pins are further apart than this,
-# against the budget's 0.1 ns
-TOP_ECO_PIN_SPREAD ?= 0.085
-# SRAM output loads: sign-off's capacitance scale at the slow corner, and
-# the share of the limit kept free
-TOP_ECO_CAP_SCALE ?= 1.12
+# 0.02 ns inside the budget's 0.1 ns
+TOP_ECO_PIN_SPREAD ?= 0.08
+# SRAM output loads: the scale on sign-off's extraction, which carries the
+# slow corner's capacitance scale already, and the share of the limit kept
+# free
+TOP_ECO_CAP_SCALE ?= 1.0
 TOP_ECO_CAP_MARGIN ?= 0.05
 TOP_ECO_CAP_BUFFER ?= sg13g2_buf_4
 TOP_ECO_ENGINE_CLOCK = $(TOP_ENGINE_VIEWS)/cfar_engine_clock_slow.txt
@@ -38,10 +39,17 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_OWN_HOOKS)/eco.
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_DIR)/start.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_DIR)/start.spef
 
+	@echo "top-eco: sign-off's extraction of the routed top"
+	signoff run signoff/angle_cfar.toml --only parasitics -j 1 -D top_eco=$(TOP_RESULTS) \
+	  --out $(TOP_ECO_DIR)/extracted
+	test -f $(TOP_ECO_DIR)/extracted/parasitics/slow_1p08V_125C.spef
+
 	@echo "top-eco: move late clock gates, reroute, fill"
 	$(TOP_ECO_ORFS) run CORNERS=slow RUN_SCRIPT=$(TOP_OWN_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START=$(abspath $(TOP_ECO_DIR)/start.odb) ECO_SDC=$(abspath $(TOP_ECO_DIR)/start.sdc) \
-	  ECO_SPEF=$(abspath $(TOP_ECO_DIR)/start.spef) ECO_WINDOW=$(TOP_ECO_WINDOW) \
+	  ECO_SPEF=$(abspath $(TOP_ECO_DIR)/start.spef) \
+	  ECO_EXTRACTED_SPEF=$(abspath $(TOP_ECO_DIR)/extracted/parasitics/slow_1p08V_125C.spef) \
+	  ECO_WINDOW=$(TOP_ECO_WINDOW) \
 	  ECO_MARGIN=$(TOP_ECO_MARGIN) ECO_ENGINE_LATENCY=$(TOP_ECO_ENGINE_LATENCY) \
 	  ECO_PIN_SPREAD=$(TOP_ECO_PIN_SPREAD) ECO_CAP_SCALE=$(TOP_ECO_CAP_SCALE) \
 	  ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) ECO_CAP_BUFFER=$(TOP_ECO_CAP_BUFFER)

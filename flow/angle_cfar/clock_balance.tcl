@@ -50,7 +50,8 @@ foreach inst [$block getInsts] {
 }
 set engine_pin [expr { [tcl::mathop::+ {*}$engine_arrivals] / [llength $engine_arrivals] }]
 set ::engine_internal $engine_internal
-set target [expr { $engine_pin + $engine_internal }]
+set ::target_offset $::env(CLOCK_BALANCE_OFFSET)
+set target [expr { $engine_pin + $engine_internal + $::target_offset }]
 puts [format "clock_balance: engine pins %s ns, spread %.3f ns, engine registers %.3f to %.3f ns, mean %.3f ns, target %.3f ns" \
   [join [lmap value $engine_arrivals { format %.3f $value }] " "] \
   [expr { [tcl::mathfunc::max {*}$engine_arrivals] - [tcl::mathfunc::min {*}$engine_arrivals] }] \
@@ -147,7 +148,7 @@ proc ::engine_target { block paths } {
     }
   }
   set pin [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-  return [list [expr { $pin + $::engine_internal }] $arrivals]
+  return [list [expr { $pin + $::engine_internal + $::target_offset }] $arrivals]
 }
 proc ::top_latest { } {
   set latest -1.0
@@ -452,6 +453,44 @@ for { set round 0 } { $round < 20 } { incr round } {
     set ::stage_delay [expr { $total / $count }]
     puts [format "clock_balance: %d stages below the taps add %.3f ns each on average" $count $::stage_delay]
   }
+}
+
+# Take out, over all rounds, each stage whose sinks end later than half the
+# tolerance after the target. A stage added upstream in a later round
+# delays the sinks of earlier ones: in a preview of run R9 one sink ended
+# 0.149 ns after the target, which no round's own check had seen.
+for { set sweep 0 } { $sweep < 10 } { incr sweep } {
+  set ::clock_windows {}
+  set late {}
+  foreach name [::pad_instances] {
+    set output [[[$block findInst $name] findITerm X] getNet]
+    lassign [::clock_window $output] low high
+    if { $high > $target + $tolerance / 2.0 } {
+      lappend late [list $high [expr { $high - $low }] $name $low]
+    }
+  }
+  if { [llength $late] == 0 } {
+    break
+  }
+  # One at a time, since taking one out moves the others: of the stages
+  # with the latest sinks the narrowest, which lies below the rest, and
+  # only one whose earliest sink then stays inside the window
+  set late [lsort -real -decreasing -index 0 [lsort -real -increasing -index 1 $late]]
+  set chosen ""
+  foreach entry $late {
+    lassign $entry high width name low
+    if { $low - $::stage_delay >= $target - $tolerance } {
+      set chosen $name
+      break
+    }
+    puts [format "clock_balance: %s puts its sinks at %.3f to %.3f ns, kept for its earliest" $name $low $high]
+  }
+  if { $chosen eq "" } {
+    break
+  }
+  puts [format "clock_balance: %s puts its sinks at %.3f to %.3f ns after every round, taken out" $chosen $low $high]
+  ::unpad $chosen
+  estimate_parasitics -placement
 }
 
 dict for {pin arrival} $::pad_stuck {

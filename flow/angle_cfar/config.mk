@@ -149,6 +149,11 @@ export CLOCK_ENGINE_DRIVER_INSET = 30
 # Delay stages that bring the top's sinks to the engines' register arrival
 export CLOCK_DELAY_BUFFER = sg13g2_buf_4
 export CLOCK_BALANCE_TOLERANCE = 0.15
+# Aim the top's sinks this far from the engines' mean, because routed leaf
+# nets read longer than the placement estimate: in run R7, aimed at the
+# mean, they came out of routing from 0.085 ns before to 0.142 ns after it,
+# and in run R8, aimed 0.025 ns early, from 0.131 ns before to 0.123 ns after
+export CLOCK_BALANCE_OFFSET = -0.02
 # Sinks further apart than this (um) get delay stages of their own
 export CLOCK_PAD_CLUSTER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -163,6 +168,11 @@ export ENGINE_INPUT_SETUP_KEEP = 1.0
 export ENGINE_INPUT_HOLD_CELL = sg13g2_dlygate4sd1_1
 # Hold margin of the repair after the tree, above HOLD_SLACK_MARGIN
 export CTS_HOLD_SLACK_MARGIN = 0.15
+# Hold uncertainty at the SRAM clock pins in that repair, against 0.05 ns
+# in the constraints: in run R7 an input of u_desc_mem kept +0.026 ns of
+# hold at sign-off. A margin of 0.2 ns on every endpoint in run R8 took the
+# top's hold cells from 639 to 2,439, 10.4% of its cell area.
+export SRAM_HOLD_UNCERTAINTY = 0.1
 
 # Global routing
 # Antenna cells beside the engines' pins go in before the first route.

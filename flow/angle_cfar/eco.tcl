@@ -3,8 +3,9 @@
 # Run through the flow's 'run' target with FLOW_VARIANT set, so that the
 # platform settings and RESULTS_DIR are those of the variant, and with the
 # slow corner alone, whose arrivals the clock budget judges. ECO_START names
-# the routed database, ECO_SDC its constraints and ECO_SPEF its extracted
-# parasitics.
+# the routed database, ECO_SDC its constraints, ECO_SPEF the flow's
+# extraction and ECO_EXTRACTED_SPEF sign-off's extraction of it at the slow
+# corner, whose loads carry sign-off's capacitance scale.
 #
 # The top's sinks must arrive within ECO_WINDOW of the mean engine register
 # arrival: the mean engine clock pin arrival plus ECO_ENGINE_LATENCY, the
@@ -22,11 +23,8 @@ read_sdc $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
-read_spef $::env(ECO_SPEF)
 # The budget is the tree's own delay, without the derates
 unset_timing_derate
-# Build the timing graph before asking for arrivals
-report_worst_slack -max
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -86,7 +84,20 @@ proc ::engine_pins { } {
   }
   return $pins
 }
+# Read the engine pins on the flow's extraction for the record, then decide
+# on sign-off's, which the flat clock report reads too
+read_spef $::env(ECO_SPEF)
+report_worst_slack -max
 set pins [::engine_pins]
+puts [format "eco: engine clock pins %s ns on the flow's extraction, %.3f ns apart" \
+  [join [lmap value $pins { format %.3f $value }] " "] \
+  [expr { [tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins] }]]
+read_spef $::env(ECO_EXTRACTED_SPEF)
+report_worst_slack -max
+set pins [::engine_pins]
+puts [format "eco: engine clock pins %s ns on sign-off's extraction, %.3f ns apart" \
+  [join [lmap value $pins { format %.3f $value }] " "] \
+  [expr { [tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins] }]]
 set south [expr { ([lindex $pins 0] + [lindex $pins 1]) / 2.0 }]
 set north [expr { ([lindex $pins 2] + [lindex $pins 3]) / 2.0 }]
 set stage [expr { [::eco_arrival clock_half0_buffer_1/X] - [::eco_arrival clock_half0_buffer_0/X] }]
@@ -94,9 +105,9 @@ set stages [expr { int(round(abs($north - $south) / $stage)) }]
 set early_half [expr { $north > $south ? 0 : 1 }]
 # A stage delays every sink of its half after hold repair, so it goes in
 # only where the pins are further apart than ECO_PIN_SPREAD. In a clean run
-# of a6daaf0 the pins were 0.077 ns apart, a stage for a difference of
-# 0.059 ns between the halves put them 0.042 ns apart, and the south half's
-# SRAM u_desc_mem then missed hold by 0.0002 ns at sign-off.
+# of a6daaf0 a stage for a difference of 0.059 ns between the halves put the
+# pins 0.042 ns apart, and the south half's SRAM u_desc_mem then missed hold
+# by 0.0002 ns at sign-off.
 set pin_spread [expr { [tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins] }]
 if { $pin_spread <= $::env(ECO_PIN_SPREAD) } {
   puts [format "eco: engine clock pins %.3f ns apart, within %.3f ns: no trunk stage" $pin_spread $::env(ECO_PIN_SPREAD)]

@@ -16,6 +16,12 @@ source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 global_connect
 detailed_placement
 
+# SRAM inputs get more hold margin than the rest through the uncertainty
+# at their clock pins, which stays in the flow's constraints only
+set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clocks
+puts "post_cts: hold uncertainty $::env(SRAM_HOLD_UNCERTAINTY) ns at [llength $sram_clocks] SRAM clock pins"
+
 # Read the constraints again, then repair setup and hold.
 # Hold is repaired here with more margin than at global routing: the
 # routed clock leaves spread wider than the placement estimate, and the
