@@ -1,28 +1,27 @@
 name,figure,value
 angle_cfar,bench_cycles_per_cell,256.2
-angle_cfar,cell_area_um2,350965
+angle_cfar,cell_area_um2,364702
 angle_cfar,core_area_um2,5.50669e+06
 angle_cfar,die_area_um2,5.61073e+06
-angle_cfar,excepted_endpoints,6180
+angle_cfar,excepted_endpoints,6170
 angle_cfar,exceptions,16
-angle_cfar,hold_slack_ns,0.044822
+angle_cfar,hold_slack_ns,0.012701
 angle_cfar,max_delays_ns,23.142
 angle_cfar,period_ns,7.142
-angle_cfar,power_mw,114.382
-angle_cfar,setup_slack_ns,0.093968
+angle_cfar,power_mw,118.34
+angle_cfar,setup_slack_ns,0.096496
 angle_cfar,synth_cells,9204
-angle_cfar,timed_endpoints,19764
-angle_cfar,wire_length_um,1.79038e+06
-cfar_engine,bench_cycles_per_cell,256.2
-cfar_engine,cell_area_um2,424760
+angle_cfar,timed_endpoints,19743
+angle_cfar,wire_length_um,1.77491e+06
+cfar_engine,cell_area_um2,432310
 cfar_engine,core_area_um2,969782
 cfar_engine,die_area_um2,1.00468e+06
 cfar_engine,excepted_endpoints,0
 cfar_engine,exceptions,4
-cfar_engine,hold_slack_ns,0.032054
+cfar_engine,hold_slack_ns,0.05517
 cfar_engine,period_ns,7.142
-cfar_engine,power_mw,23.5309
-cfar_engine,setup_slack_ns,0.126758
+cfar_engine,power_mw,24.4139
+cfar_engine,setup_slack_ns,0.147947
 cfar_engine,synth_cells,17281
 cfar_engine,timed_endpoints,22824
-cfar_engine,wire_length_um,983679
+cfar_engine,wire_length_um,988852
