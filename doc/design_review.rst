@@ -301,3 +301,27 @@ them has had an independent review yet.
        65.02 fF against 64 fF.
      - Sign-off's grid, slack and electrical checks on R7 ECO, and the
        engine pin row of the own clock report (0.089 ns apart).
+   * - Both levels carry spare cell clusters, with a spare flop on the clock
+       tree in every engine cluster and every second top cluster.
+     - A logic fix after tape-out then changes metal and via masks only.
+       A flop whose clock is added in metal would arrive outside the clock
+       budget, so the spare flops are tree sinks from the start.
+     - The cell count and floorplan check find every spare in the final
+       databases, and the clock report times the spare flops, on E10 and R9.
+   * - The engine has its own testbench at the partition interface.
+     - The top never holds an engine's ``res_ready`` through a burst or
+       deals it two detections back to back, so four control mutants of
+       the engine survived the top's bench.
+     - Two of the four are caught in E10's sign-off, and the verification
+       notes show why the other two cannot be seen at the engine's ports.
+   * - The top aims its sinks 0.02 ns before the engines' mean, takes out
+       any delay stage whose sinks end late after every round, gives the
+       SRAM clock pins 0.1 ns of hold uncertainty in its repair, and its
+       ECO decides on trunk stages above 0.08 ns from sign-off's extraction.
+     - In R7 the latest top sink was 8 ps inside its window, the engine
+       pins 11 ps inside theirs, and an SRAM input had +0.026 ns of hold.
+       A hold margin of 0.2 ns on every endpoint put 10.4% of the top's
+       area into hold cells.
+     - The own clock report and sign-off on R9: every clock row at least
+       0.02 ns inside its limit but the view agreement; the top's hold is
+       +0.013 ns at a scan input, listed as not met.

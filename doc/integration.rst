@@ -297,10 +297,14 @@ What was not run or is estimated
 --------------------------------
 
 * The IR figure assumes every TopMetal2 strap pin is fed.
-* In run R7 every row of the clock budget is met, two of them by a small
-  margin: the latest top register arrives 0.142 ns after the mean engine
-  register arrival (limit 0.15 ns), and the engine pins lie 0.089 ns apart
-  (limit 0.1 ns). The top's hold at sign-off is +0.026 ns.
+* In run R9 every row of the clock budget is met, each at least 0.02 ns
+  inside its limit but the engine's agreement with its views (0.011 ns
+  against 0.02 ns). The top's hold at sign-off is +0.013 ns, at
+  ``scan_in[17]``, so a metal change near chain 17's first flop should be
+  timed for hold before it is taped out.
+* Each level carries spare cells for a metal-only change (specification,
+  Spare cells). The top's spare flops and the engines' are clock tree sinks
+  and are held at 0.
 * The SRAMs' fast views are at -55 C, not -40 C, and their models are the
   kit's.
 * Sign-off's crossing check searches the functional mode only. The scan

@@ -55,12 +55,11 @@ cleared yet.
 Coverage and mutants
 --------------------
 
-The last sign-off run of the top's bench, coverage and mutants (``signoff run
-signoff/angle_cfar.toml --only bench,coverage,mutants``) gave 100% of lines
-and 99.4% of branches, and caught 29 of 30 mutants over all modules and 17 of
-20 in control logic. The three branches not reached are the test-mode arms of
-the reset bypasses, which the functional bench never selects, and one arm of
-the engine sequencer.
+The top's sign-off in run R9, the release build of release 1.1, gave 100%
+of lines and 99.4% of branches, and caught 29 of 30 mutants over all modules
+and 17 of 20 in control logic. The three branches not reached are the
+test-mode arms of the reset bypasses, which the functional bench never
+selects, and one arm of the engine sequencer.
 
 Four of the top's mutants survive. Each changes nothing that can be seen at
 the ports, for the reason given.
@@ -146,13 +145,11 @@ testbench counts the banks that way. A watchdog ends every run.
        power-on state, each followed by two detections dealt in the first
        cycle that ``disp_ready`` allows.
 
-The engine's sign-off run of the bench, coverage and mutants with this
-testbench (``signoff run signoff/cfar_engine.toml --only
-design,bench,coverage,mutants``) gave 100% of lines and of branches, and
-caught 29 of 30 mutants over all modules and 18 of 20 in control logic. The
-ten runs took 1.1 s of simulation together in that run. Sign-off's gate
-simulation of the same runs (``--only gatesim``) passed on the synthesized
-and the final engine netlists. At K = 4 the engine takes 906 cycles a
+The engine's sign-off with this testbench (run E10, in the release
+build) gave 100% of lines and of branches, and caught 29 of 30 mutants over
+all modules and 18 of 20 in control logic. The ten runs took 1.3 s of
+simulation together, and in the same run sign-off's gate simulation of them
+passed on the synthesized and the final engine netlists. At K = 4 the engine takes 906 cycles a
 detection when it is dealt without pause. Of the four mutants that
 the top's bench left, ``list_free`` stuck at 1 in the sequencer's wait
 (mutant 90) hangs the engine in ``held_result`` and ``random``, and the bank

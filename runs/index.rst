@@ -10,9 +10,9 @@ it. ``signoff.csv`` holds the figures of the last recorded sign-off run of
 each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
 ``e3_engine_resized``, ``t1_top_first_place``, ``t5_top_route``,
 ``r2_top_resized_engine``, ``r3_top_antenna_stall``,
-``r4_top_split_gates``, ``r5_release`` and ``r7_release`` (which also
-covers E7 and R6); excerpts of reports are in
-``excerpts/``.
+``r4_top_split_gates``, ``r5_release``, ``r7_release`` (which also
+covers E7 and R6) and ``r9_release`` (which also covers E9 and R8);
+excerpts of reports are in ``excerpts/``.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,54 @@ covers E7 and R6); excerpts of reports are in
      - 0
      - 0
      - 350,502 um2; 15,110 cells
+   * - E9 ECO
+     - engine
+     - preview of release 1.1 in the working build: spares, antenna values
+       in the LEF, own testbench; ECO (nothing to do), sign-off with
+       ``--record``
+     - +0.148 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0
+     - 432,310 um2; 21,672 cells, 645 of them spares
+   * - R8 ECO
+     - top
+     - preview of release 1.1, hold margin 0.2 ns after the tree; ECO (one
+       trunk stage, two SRAM outputs buffered, one gate moved), sign-off
+       with ``--record``; own checks FAIL: hold cells 10.36% of the top
+     - +0.110 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - 392,854 um2; 2,439 hold cells
+   * - R9 preview
+     - top
+     - R8 again from the clock tree stage, with the SRAM hold uncertainty
+       and the late-stage sweep; ECO (one trunk stage, one SRAM output
+       buffered), sign-off with ``--record``, own checks PASS
+     - +0.096 (sign-off)
+     - 0
+     - +0.013 (sign-off)
+     - 0
+     - 0
+     - 364,702 um2; 700 hold cells
+   * - E10 ECO
+     - engine
+     - clean rebuild of a4bf838 (release 1.1), ECO, sign-off
+     - +0.148 (sign-off, as E9)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0
+     - 432,310 um2; 21,672 cells, 645 of them spares
+   * - R9 ECO
+     - top
+     - clean rebuild of a4bf838 (release 1.1), ECO, sign-off
+     - +0.096 (sign-off and flat over both levels, as the R9 preview)
+     - 0
+     - +0.013 (sign-off; +0.024 flat over both levels)
+     - 0
+     - 0
+     - 364,702 um2; 16,157 cells, 928 of them spares

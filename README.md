@@ -12,80 +12,121 @@ queue, gather, dispatch, merger and an AHB-Lite register slave. The block has
 
 <img src="doc/images/angle_cfar_routed.png" alt="routed top" width="240">
 
-The picture is the routed top of run R7 after its ECO, the four engines east
+The picture is the routed top of run R9 after its ECO, the four engines east
 of the spine (`klayout -zz -r scripts/layout_picture.py -rd gds=... -rd
-png=...` draws it from the GDS).
+png=...` draws it from the GDS). The placement pictures of the top
+([doc/images/top_placement.png](doc/images/top_placement.png)) and of the
+engine ([doc/images/engine_placement.png](doc/images/engine_placement.png))
+show the units, macros, spare cells and the `clk` port (`make
+doc-pictures`).
 
-**Release 1.0, at commit 5a421f5.** From a fresh clone of that commit with
+**Release 1.1, at commit a4bf838.** From a fresh clone of that commit with
 an empty `build/`, one uninterrupted `make signoff` rebuilt both levels to
-GDS with both ECOs (runs E8 and R7), gave SIGNOFF PASS at both levels with
-the outline fixed at RTL freeze as a goal, passed every own check (`make
-checks-all`), and wrote the hand-off (`make handoff`), in 6,753 s at eight
-threads. Later commits change only documents, excerpts, the picture and the
-hold-buffer check's count (see below). The RTL is frozen at commit 5551111.
-`signoff/pending` lists nothing. The run is recorded in
-[runs/r7_release.rst](runs/r7_release.rst).
+GDS with both ECOs (runs E10 and R9), gave SIGNOFF PASS at both levels with
+the outline fixed at RTL freeze as a goal and the record check, passed every
+own check (`make checks-all`), and wrote the hand-off (`make handoff`), in
+7,696 s at eight threads. Later commits change only documents,
+excerpts and pictures. The RTL is frozen at commit 5551111. `signoff/pending`
+lists nothing. The run is recorded in
+[runs/r9_release.rst](runs/r9_release.rst), beside release 1.0's
+([runs/r7_release.rst](runs/r7_release.rst)).
+
+Changed since release 1.0 (commit 5a421f5):
+
+- Spare cells in the base layers of both levels, 43 clusters in each engine
+  and 64 at the top, each with eleven kinds of cell, and a spare flop on the
+  clock tree in every engine cluster and every second top cluster
+  (specification, Spare cells).
+- Both LEF views give every input its antenna gate area and every output
+  its driver's diffusion area, so the top's antenna repair and check judge
+  the engines' pins and the SoC's can judge the block's.
+- The engine has its own testbench at the partition interface, which
+  catches two more control mutants. The verification notes argue in writing
+  why the other two cannot be seen at the engine's ports (Engine
+  testbench), which no tool has proved.
+- Wider clock margins at the top (balance aim, a last sweep of late delay
+  stages, ECO decisions from sign-off's extraction) and more hold margin at
+  the top's SRAM inputs.
+- Placement pictures, the worst paths of each check, and one count of the
+  top's engine input delay cells as hold cells.
 
 ## Targets and results
 
-Every figure comes from the release run (E8 and R7, commit 5a421f5) unless
+Every figure comes from the release run (E10 and R9, commit a4bf838) unless
 the row says otherwise. The flat figures come from the project's own
 scripts (`make checks-all`), which read both netlists as sign-off exported
-them, with each instance's extracted parasitics.
+them, with each instance's extracted parasitics. Release 1.0's figures are
+in its record.
 
-| Target | Limit | Measured in E8 and R7 |
+| Target | Limit | Measured in E10 and R9 |
 |---|---|---|
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 32 checks, setup +0.110 ns, hold +0.026 ns |
-| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, setup +0.088 ns, hold +0.072 ns |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 32 checks, setup +0.096 ns, hold +0.013 ns |
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, setup +0.148 ns, hold +0.055 ns |
 | Outline, both levels | goal `die_area_um2` | met: 1738.08 x 3228.12 um and 1290.24 x 778.68 um |
 | Throughput, `bench_cycles_per_cell` | at most 260 | 256.2 |
-| Flat setup over both levels, `func` and `shift`, slow corner | 0 ns or more | +0.088 ns |
-| Flat hold over both levels, `func` and `shift`, fast corner | 0 ns or more | +0.034 ns |
-| Clock insertion delay, `clk` port to any core sink | at most 5.1 ns | 3.951 ns |
-| Clock skew over both levels and all four engines | at most 0.6 ns | 0.287 ns |
-| `clk` to each engine clock pin | at most 2.7 ns | 2.488 to 2.576 ns |
-| Engine clock pins, from `clk` | within 0.1 ns | 0.089 ns apart |
-| Engine clock pin to its latest sink, each instance | at most 1.2 ns | 1.184 to 1.186 ns |
-| Spread inside each engine | at most 0.25 ns | 0.199 ns |
-| Top sinks against the mean engine register arrival | within 0.15 ns | 0.085 ns before to 0.142 ns after |
-| Engine in place against its views, every corner | within 0.02 ns | 0.010 ns at most |
+| Flat setup over both levels, `func` and `shift`, slow corner | 0 ns or more | +0.096 ns |
+| Flat hold over both levels, `func` and `shift`, fast corner | 0 ns or more | +0.024 ns |
+| Clock insertion delay, `clk` port to any core sink | at most 5.1 ns | 3.985 ns |
+| Clock skew over both levels and all four engines | at most 0.6 ns | 0.231 ns |
+| `clk` to each engine clock pin | at most 2.7 ns | 2.586 to 2.626 ns |
+| Engine clock pins, from `clk` | within 0.1 ns | 0.040 ns apart |
+| Engine clock pin to its latest sink, each instance | at most 1.2 ns | 1.167 to 1.172 ns |
+| Spread inside each engine | at most 0.25 ns | 0.188 ns |
+| Top sinks against the mean engine register arrival | within 0.15 ns | 0.105 ns before to 0.104 ns after |
+| Engine in place against its views, every corner | within 0.02 ns | 0.011 ns at most |
 | Partition port budgets, each instance, both modes | the budgets file | all 72 figures met in each mode |
-| Hold delay cells, share of standard-cell area | under 10% | 1.15% (engine 0.79%, top 2.87%) |
-| Static IR drop per rail, both levels summed | at most 3% | 0.067% (`VDD`), 0.087% (`VSS`) |
-| Engine utilization at placement | 52% | 51.6% |
+| Hold delay cells, share of standard-cell area, spares aside | under 10% | 1.17% (engine 0.77%, top 3.13%) |
+| Spare cells, share of standard-cell area | about 1 to 2% | engine 1.8%, top 2.8% (7,802 and 10,045 um2) |
+| Static IR drop per rail, both levels summed | at most 3% | 0.102% (`VDD`), 0.115% (`VSS`) |
+| Engine utilization at placement | 52% | 52.7%, of which spares 1.1 points |
 | Channels between engines | at most 30 um | 29.82 um |
-| Placed cells over all levels, without tap, fill and antenna | about 98,000 (specification) | 97,880 (engine 21,018, top 13,808) |
+| Placed cells over all levels, without tap, fill, antenna and spares | about 98,000 (specification) | 97,953 (engine 21,007, top 13,925) |
+| Spare cells over all levels | | 3,508 (645 in each engine, 928 at the top) |
 | Synthesized cells over all levels, `all_levels_cells` | | 73,184 |
-| Coverage, lines and branches | 90% each | 100%, 99.4% |
-| Mutants caught, all and control logic | | 96.7%, 85% |
+| Coverage, lines and branches | 90% each | top 100%, 99.4%; engine 100%, 100% |
+| Mutants caught, all and control logic | | top (R9) 96.7%, 85%; engine (E10) 96.7%, 90% |
 
-The excerpts are in [runs/excerpts/](runs/excerpts): `signoff_r7.txt`,
-`own_checks_r7.txt`, `clock_report_r7.rst`, `budget_report_func_r7.rst`,
-`budget_report_shift_r7.rst`, `cell_count_r7.txt`, `hold_buffers_r7.txt`,
-`checks_bad_r7.txt` and `handoff_manifest_r7.txt`. The engine's own
-sign-off reads a clock latency (`clock_latency_ns`) of 1.24 ns: it is the
-mean register arrival with the 5% derate and the port driver that sign-off
-allows on `clk` (`sg13g2_buf_4`), where the top drives it with
-`sg13g2_buf_16`. The budget is stated and judged in place (specification,
-Clocks and resets).
+The excerpts are in [runs/excerpts/](runs/excerpts): `signoff_r9.txt`,
+`own_checks_r9.txt`, `clock_report_r9.rst`, `budget_report_func_r9.rst`,
+`budget_report_shift_r9.rst`, `cell_count_r9.txt`, `hold_buffers_r9.txt`,
+`worst_paths_r9.txt`, `checks_bad_r9.txt` and `handoff_manifest_r9.txt`.
+The engine's own sign-off reads a clock latency (`clock_latency_ns`) of
+1.23 ns: it is the mean register arrival with the 5% derate and the port
+driver that sign-off allows on `clk` (`sg13g2_buf_4`), where the top drives
+it with `sg13g2_buf_16`. The budget is stated and judged in place
+(specification, Clocks and resets).
 
 ## What is closed, open and estimated
 
-- Closed in E8 and R7: sign-off of both levels with the outline goal, flat
+- Closed in E10 and R9: sign-off of both levels with the outline goal and
+  the record, the antenna check of every engine input at the top, flat
   timing, every row of the clock latency budget, agreement of the engine's
   views with the engine in place at every corner, the partition budgets of
   every instance in both modes, hold delay cells, IR drop, floorplan,
   TopMetal2 spacing, four-state simulation, scan shift through all 20
-  chains, the register crossing reset sweep, the cell count and the
-  hand-off views. `make checks-bad` ran on the same build, and each check
-  failed its bad input.
-- Changed after the release run: the hold-buffer check counted only the
-  hold repair's buffers in that run (0.99% in all). It now also counts the
-  project's own hold delay cells (the top's 211 engine input cells and the
-  engine ECO's two), and its run on the release build gives the 1.15% in
-  the table.
-- Thin margins: the latest top sink is 8 ps inside its window, the engine
-  pins 11 ps inside theirs, and the top's sign-off hold is +0.026 ns.
+  chains, the register crossing reset sweep, the cell count, the worst
+  paths and the hand-off views. `make checks-bad` ran on the same build,
+  and each check failed its bad input.
+- Margins: every row of the clock budget is at least 0.02 ns inside its
+  limit but one. The engine's agreement with its views (limit 0.02 ns) is
+  0.009 ns inside it, as that row is a consistency check with no room for
+  a margin of its own. The top's sign-off hold is +0.013 ns, short of the
+  +0.03 ns aimed for, at `scan_in[17]` into the first flop of chain 17. The
+  port's budget is counted from a register whose clock arrives at 1.570 ns
+  at the fast corner, and the capture flop's at 1.744 ns, and the path has
+  only the scan input buffer. The top's SRAM inputs, the worst in release
+  1.0 (+0.026 ns), now have +0.106 ns or more. The engine's sign-off hold
+  is +0.055 ns.
+- The spare share at the top is above 2%. Its registers lie along the whole
+  3.2 mm spine and beside the engines' ports, so 64 clusters are needed to
+  keep every register within 97.1 um of one, and the listed kinds take at
+  least 118 um2 a cluster.
+- Open, for a later release: the clock trees are built almost wholly of
+  `sg13g2_buf_16`. In release 1.0's sign-off power tables (runs E8 and R7,
+  `power/instances.tsv`), the cells that the tree builder named drew
+  9.10 mW of the engine's 23.60 mW (1,102 cells) and 9.60 mW of the top's
+  own 19.66 mW (1,162 cells). Recovering that power is not part of this
+  release.
 - Estimated: the IR figure assumes every TopMetal2 strap pin is fed. The
   SRAMs are timed by the kit's views, whose fast corner is at -55 C, and
   nominal extraction rules scaled by 1.12 and 0.88 stand in for corner
@@ -115,8 +156,9 @@ Clocks and resets).
 | `make engine-eco`, `make top-eco` | the scripted ECO on each level's routed database, written as the flow variant `eco` |
 | `make engine-views`, `make top-views` | each level's LEF and one Liberty view a corner, each in a session of its own, from sign-off's parasitics |
 | `make cfg-sync-reset`, `make cfg-sync-reset-bad` | resets of either clock domain across every cycle of a register crossing, and the same bench on broken copies |
-| `make checks-all`, `make checks-bad` | the project's own sign-off checks on both levels (flat timing, clock report, partition budgets, hold buffers, IR, floorplan, TopMetal2, four-state, scan, cell count), and each on a bad input that it must fail |
+| `make checks-all`, `make checks-bad` | the project's own sign-off checks on both levels (flat timing, clock report, partition budgets, hold buffers, IR, floorplan, TopMetal2, four-state, scan, cell count, worst paths), and each on a bad input that it must fail, the LEF antenna step's too |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on each, the project's own checks and the hand-off; a failed sign-off is kept in `build/signoff_status` and fails the target at the end |
+| `make doc-pictures` | the placement pictures of both levels from their routed databases, copied into `doc/images/` |
 | `make handoff` | builds the hand-off of both levels in `build/handoff` (GDS, LEF, Liberty and SPEF a corner, netlist, SDC, partition budgets, reports, manifest); see the integration notes |
 | `bash .ci/run` | what CI runs |
 
