@@ -329,7 +329,9 @@ What was not run, and weaknesses
   takes four now, one more than in R7, and in the R8 preview one of them
   spent about 13 minutes on one thread.
 - ``make checks-bad`` was run on this build after ``make signoff`` ended
-  (``runs/excerpts/checks_bad_r9.txt``): CHECKS_BAD_RESULT
+  (``runs/excerpts/checks_bad_r9.txt``): each of its twelve targets failed
+  its check as it must, the new worst-path and LEF antenna targets
+  included.
 - Estimates are unchanged: the IR figure assumes every TopMetal2 strap pin
   is fed, the SRAMs' fast views are at -55 C, and the extraction is the
   kit's nominal rules scaled by 1.12 and 0.88. No simulation with
