@@ -294,6 +294,13 @@ alike.
      - 96.7%, 85%; 100%, 80%
      - 96.7%, 85%; 96.7%, 90%
 
+R9's ECO read the engine pins 0.124 ns apart on the flow's extraction
+(``start.spef``) and 0.137 ns apart on sign-off's, which it decided by
+(``runs/excerpts/signoff_r9.txt`` holds that extraction's run). One trunk
+stage in front of the south half put them 0.054 ns apart on sign-off's
+extraction, and the flat clock report, with both levels extracted, reads
+them 0.040 ns apart.
+
 The top's sinks move together with the engines' later pins: the clock
 report's engine mean is 3.669 ns in R9 against 3.592 ns in R7, because the
 top's ECO put one trunk stage in front of the south half, which the
