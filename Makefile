@@ -13,6 +13,9 @@ include flow/angle_cfar.mk
 include flow/angle_cfar_eco.mk
 -include flow/checks.mk
 include flow/handoff.mk
+include flow/spare_eco_source.mk
+include flow/angle_cfar_spare_eco.mk
+include flow/spare_eco_picture.mk
 
 .PHONY: help model check-model bench early-engine early-top floorplan-check ci-flow signoff \
 	signoff-engine signoff-top
@@ -30,6 +33,13 @@ help:
 	@echo "ci-flow          the flow part of CI"
 	@echo "signoff          every level from a clean checkout to GDS, then sign-off and own checks"
 	@echo "handoff          GDS, netlists, SPEF, LEF, Liberty and SDC of both levels"
+	@echo "spare-eco-source release 1.2's patched copy of rtl/ and tb/"
+	@echo "spare-eco        release 1.2: the change on spare cells of release 1.1's routed top"
+	@echo "signoff-spare-eco  sign-off of the changed top"
+	@echo "spare-eco-bench-1v1  release 1.2's testbench on release 1.1's netlists, which must fail it"
+	@echo "checks-spare-eco own checks of the changed top"
+	@echo "handoff-spare-eco  hand-off views of the changed top"
+	@echo "release          release 1.1 rebuilt and signed off, then release 1.2 on it"
 
 # Protocol models
 model:
@@ -135,6 +145,7 @@ signoff: signoff-top
 # resolved from them go along for each mode and corner. Each entry of
 # HANDOFF_VIEWS is DESTINATION=SOURCE.
 HANDOFF ?= $(BUILD)/handoff
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff_top
 HANDOFF_REPORTS ?= $(CHECKS_OUT)/clocks/clock_report.rst $(CHECKS_OUT)/budgets/budget_report_func.rst \
   $(CHECKS_OUT)/budgets/budget_report_shift.rst $(CHECKS_OUT)/cells/cell_count.txt \
   $(CHECKS_OUT)/worst_paths/worst_paths.txt
@@ -154,12 +165,12 @@ HANDOFF_VIEWS = \
   angle_cfar/angle_cfar.lef=$(TOP_VIEWS_DIR)/angle_cfar.lef \
   angle_cfar/angle_cfar_antennas.txt=$(TOP_VIEWS_DIR)/angle_cfar_antennas.txt \
   $(foreach corner,slow typ fast,angle_cfar/angle_cfar_$(corner).lib=$(TOP_VIEWS_DIR)/angle_cfar_$(corner).lib) \
-  angle_cfar/angle_cfar.v=$(BUILD)/signoff_top/layout/final.v \
-  $(call handoff_spef,angle_cfar,$(BUILD)/signoff_top/parasitics) \
+  angle_cfar/angle_cfar.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.v \
+  $(call handoff_spef,angle_cfar,$(HANDOFF_TOP_SIGNOFF)/parasitics) \
   angle_cfar/angle_cfar_func.sdc=constraints/angle_cfar_func.sdc \
   angle_cfar/angle_cfar_shift.sdc=constraints/angle_cfar_shift.sdc \
   $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
-    angle_cfar/effective/angle_cfar_$(mode)_$(corner).sdc=$(BUILD)/signoff_top/timing/$(mode)/$(corner)/effective.sdc \
+    angle_cfar/effective/angle_cfar_$(mode)_$(corner).sdc=$(HANDOFF_TOP_SIGNOFF)/timing/$(mode)/$(corner)/effective.sdc \
     cfar_engine/effective/cfar_engine_$(mode)_$(corner).sdc=$(BUILD)/signoff/cfar_engine/timing/$(mode)/$(corner)/effective.sdc)) \
   $(foreach report,$(HANDOFF_REPORTS),reports/$(notdir $(report))=$(report))
 

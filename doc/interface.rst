@@ -250,7 +250,8 @@ with no wait state.
      - ``STRIDE``
      - RW
      - 0x0000_0001
-     - [15:0] row stride of the spectrum memory.
+     - [15:0] row stride of the spectrum memory, never 0 in release 1.2
+       (see `Releases`_).
    * - 0x0C
      - ``STATUS``
      - RO, W1C
@@ -270,8 +271,8 @@ with no wait state.
    * - 0x18
      - ``ID``
      - RO
-     - 0x4143_0100
-     - Block identifier and version.
+     - 0x4143_0101
+     - Block identifier and version, 0x4143_0100 in release 1.1.
 
 A write to ``CFAR`` with ``guard`` above 2, ``train`` of 0 or above 4, or
 ``guard + train`` above 4 is ignored as a whole and sets ``param_error``.
@@ -283,6 +284,33 @@ of every register read 0. ``queue_level``, ``busy``, ``DETECTIONS`` and
 ``TARGETS`` are sampled in the core domain and reach the fabric side a few
 cycles late, so a read gives a recent value, not the current one. The fields
 of one ``STATUS`` read are sampled in the same core cycle.
+
+Releases
+~~~~~~~~
+
+The two releases differ in the value of ``ID`` and in a write that would set
+the stride to 0. You can tell them apart by reading ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - Release
+     - Write to ``STRIDE`` that would leave bits 15:0 at 0
+   * - 0x4143_0100
+     - 1.1
+     - Taken. Every row request of a detection then names the base row, so
+       all sixteen rows are the same row and detections find no target.
+   * - 0x4143_0101
+     - 1.2
+     - Ignored as a whole, and sets ``param_error``, as an illegal ``CFAR``
+       write does.
+
+The value that is judged is the stride after the written byte lanes have
+replaced their bytes. In release 1.2 a byte write of 0 is therefore taken
+while the other byte of the stride is nonzero, and refused when it is 0 too.
+A write to bytes 2 and 3 of ``STRIDE`` alone leaves the stride as it is and
+is never refused. Every other write to ``STRIDE`` behaves the same in both releases.
 
 Moving the registers between clocks
 -----------------------------------

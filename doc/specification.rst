@@ -322,10 +322,16 @@ cluster keeps its spare area near that of an engine.
 
 A metal-only change reconnects spares with Via1 and the routing layers
 above it: Metal2 to Metal5 in an engine, and Metal2 to TopMetal1 at the top.
-The base layers, from the wells to Cont and Metal1, stay exactly as
-taped out, fill cells and any base-layer fill included. The change is made
-as a scripted ECO on the routed database: the new connections are routed
-incrementally, and the spare's tie net is released first.
+The base layers, from the wells to Cont, stay exactly as taped out, with
+every cell, fill cell included, where it was. Metal1 carries no new wire,
+since the router starts at Metal2, but its mask changes too. Every Via1
+brings a Metal1 pad, and a spare's output pin has no via until it is used,
+so no spare can be wired without a new pad. Run R10 preview found 224 new
+Via1 pads on the changed top, at the spares' pins and at the pins of the
+nets that the router moved. A metal-only change therefore needs the Metal1
+mask and the via and metal masks above it. The change is made as a scripted
+ECO on the routed database: the new connections are routed incrementally,
+and the spare's tie net is released first.
 
 Power
 -----

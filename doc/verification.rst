@@ -203,6 +203,112 @@ more survives for the same reason.
        fourth. Refine is busy through the 14 drain cycles after the pass,
        so the value also holds until the pipeline is empty.
 
+Release 1.2 testbench
+---------------------
+
+Release 1.2 refuses a ``STRIDE`` write that would set the stride to 0, and
+its ``ID`` reads 0x4143_0101 (Interface, Registers).
+Release 1.1's RTL and testbench stay as they are, so that its database can
+still be rebuilt, and the change to both is one patch,
+``eco/stride_refusal.patch``. ``make spare-eco-source`` copies ``rtl/`` and
+``tb/`` into ``build/spare_eco/source``, applies the patch there, and fails
+if a hunk is rejected or needs fuzz or an offset. It then writes the copy's
+design file, in which every RTL and testbench path points into the copy.
+Sign-off reads the paths of a design file from the project root, not from
+the file's folder. Release 1.2 is judged by ``signoff/angle_cfar_spare_eco.toml``.
+
+The patch extends the ``registers`` run, so there are still 11 runs. The
+register shadow of the testbench refuses a zero stride as the interface
+description says, and after each write the run reads ``STRIDE`` and
+``param_error``. After each refused write it clears ``param_error`` by
+writing 1 to it and checks that it reads 0. The run checks these cases:
+
+* Word writes of 0 and of 0xFFFF_0000 and a lower halfword write of 0 are
+  refused.
+* Writes of 0 to the upper halfword, to byte 2 and to byte 3 are taken, and
+  leave the stride and ``param_error`` as they were.
+* A byte write of 0 is taken while the other byte is nonzero (0x1234 becomes
+  0x1200, and in a second case 0x0034), and refused once the other byte is
+  0 as well.
+* A second zero write while ``param_error`` is still set leaves it set.
+* A read in the transfer after a refused word write returns the old stride.
+* Four detections, placed at a stride of 0x0123 and offered 12 ``fclk``
+  cycles after a refused write, request their rows at that stride and give
+  the model's records.
+* ``ID`` reads 0x4143_0101.
+
+The error messages of these checks begin with ``zero STRIDE`` or ``ID``, or
+name the detections after a refused write. The table gives the sign-off
+runs of the patched copy and, for comparison, of release 1.1, both on
+CPUs 8 to 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Runs passed
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+     - Time
+   * - ``signoff run signoff/angle_cfar_spare_eco.toml -j 6 --out
+       build/spare_eco/function --only lock,design,bench,coverage,mutants``
+       (release 1.2)
+     - 11 of 11
+     - 100% (1,197)
+     - 99.4% (513 of 516)
+     - 28 of 30
+     - 17 of 20
+     - 349 s
+   * - ``signoff run signoff/angle_cfar.toml -j 6 --out
+       build/spare_eco/function_1v1 --only design,bench,coverage,mutants``
+       (release 1.1)
+     - 11 of 11
+     - 100% (1,194)
+     - 99.4% (511 of 514)
+     - 29 of 30
+     - 17 of 20
+     - 321 s
+
+The 11 runs take 7.0 s of simulation on the patched copy and 7.3 s on
+release 1.1. The three branches not reached are the same in both. The two
+draws differ in one mutant of ``ahb_regs``, which the ``registers`` run
+catches in both. Release 1.2 keeps release 1.1's four survivors (see
+Coverage and mutants) and has one more, mutant 31, ``data_valid`` stuck at 1
+in ``data_wrap`` of ``engine_hpass``. Release 1.1's run proves that mutant
+equivalent, but on the patched copy its proof did not finish in this run or
+in a second run of the mutants alone (``--out
+build/spare_eco/bench_mutants_rerun``, same figures), so it counts as a
+survivor. The patch does not touch the engines, and the engines of release
+1.2 see nothing that release 1.1 cannot give them when the refused writes
+are left out, so release 1.1's proof holds and no test can catch it.
+
+``make spare-eco-bench-1v1`` runs the patched testbench on release 1.1's
+netlists. It runs sign-off's gate simulation under release 1.2's
+configuration with ``-D spare_eco=`` release 1.1's final folder (``eco``)
+and ``-D spare_eco_synth=`` its synthesized netlist (``base/1_2_yosys.v``).
+``eco/bench_1v1_failures.py`` then reads the report and passes only if the
+gate simulation fails and every failing log holds errors of the new checks.
+Run once on CPUs 8 to 13 with ``SIGNOFF_CORES=6`` (53 s), it passed. The
+gate simulation failed in ``registers`` on both netlists from all four
+starts, with 23 errors in each log, all from the new checks. The first is
+``ID: register 018 reads 41430100, expected 41430101``, and the
+next are the refused writes (``zero STRIDE, word write of 0: register 008
+reads 00000000, expected 00001234``). The other 20 items passed. The
+testbench stops after 20 errors, so on release 1.1 it ends before the
+detections after a refused write. In a probe on release 1.1's RTL with a
+copy of the testbench whose error limit was raised, those detections
+requested every row at the base row, as a stride of 0 gives, and sent fewer
+records than the model. The script fails, as it must, on the release build's
+sign-off output, where the gate simulation passes, and on a copy of this
+run's output with the new checks' lines taken out of the logs.
+
+What was not run: the gate simulation and every logic, timing and layout
+check of release 1.2, whose netlists come with the layout change, and the
+new CI step as part of a whole CI run. Its two commands were run by hand as
+above, into ``build/spare_eco`` instead of ``build/ci``.
+
 Own sign-off checks
 -------------------
 

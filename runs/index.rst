@@ -11,8 +11,8 @@ each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
 ``e3_engine_resized``, ``t1_top_first_place``, ``t5_top_route``,
 ``r2_top_resized_engine``, ``r3_top_antenna_stall``,
 ``r4_top_split_gates``, ``r5_release``, ``r7_release`` (which also
-covers E7 and R6) and ``r9_release`` (which also covers E9 and R8);
-excerpts of reports are in ``excerpts/``.
+covers E7 and R6), ``r9_release`` (which also covers E9 and R8) and
+``r10_spare_eco_preview``; excerpts of reports are in ``excerpts/``.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +283,16 @@ excerpts of reports are in ``excerpts/``.
      - 0
      - 0
      - 364,702 um2; 16,157 cells, 928 of them spares
+   * - R10 preview
+     - top
+     - release 1.2's change on spare cells of R9's database (development
+       build), sign-off of the changed top with ``--record``: SIGNOFF FAIL
+       on antenna (6 nets) and setup; frozen failed on Metal1's Via1 pads
+       only
+     - -2.600 (sign-off)
+     - -9.045 (sign-off)
+     - +0.105 (sign-off)
+     - 0
+     - 0
+     - 364,702 um2; 51 spares wired, 0 cells added, removed, moved or
+       resized

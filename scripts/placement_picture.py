@@ -309,6 +309,70 @@ def shown_path(path):
     return path
 
 
+# Picture layout, in pixels
+TITLE_BAND = 56
+SWATCH = 11
+LEGEND_LINE = 18
+
+
+def letter(shapes, lettering, string, x, y, scale, align="left", turned=False, font="small"):
+    """Write string centred on y (on x when turned), in microns."""
+    db = lettering.db
+    width, height, runs = lettering.bitmap(string, font)
+    along = {"left": 0, "center": width / 2, "right": width}[align] * scale
+    for row, row_runs in enumerate(runs):
+        for start, end in row_runs:
+            if turned:
+                box = db.DBox(x - height * scale / 2 + row * scale, y - along + start * scale,
+                              x - height * scale / 2 + (row + 1) * scale, y - along + end * scale)
+            else:
+                box = db.DBox(x - along + start * scale, y + height * scale / 2 - (row + 1) * scale,
+                              x - along + end * scale, y + height * scale / 2 - row * scale)
+            shapes.insert(box)
+
+
+def legend_width(lettering, entries):
+    return SWATCH + 8 + max(lettering.bitmap(entry, "small")[0] for entry in entries)
+
+
+def draw_heading(shapes, lettering, title, subtitle, x, y, scale):
+    """Title and subtitle in the band of TITLE_BAND pixels above y."""
+    letter(shapes, lettering, title, x, y + TITLE_BAND * scale * 0.62, scale, font="large")
+    letter(shapes, lettering, subtitle, x, y + TITLE_BAND * scale * 0.2, scale)
+
+
+def draw_legend(cell, text_shapes, lettering, entries, x, y, scale):
+    """A swatch on its layer and a line of text for each (layer, text), down from y."""
+    db = lettering.db
+    for index, (layer, entry) in enumerate(entries):
+        middle = y - (index + 0.5) * LEGEND_LINE * scale
+        cell.shapes(layer).insert(db.DBox(x, middle - SWATCH * scale / 2, x + SWATCH * scale,
+                                          middle + SWATCH * scale / 2))
+        letter(text_shapes, lettering, entry, x + (SWATCH + 8) * scale, middle, scale)
+
+
+def save_picture(lay, layout, styles, png, pixels_x, pixels_y, target):
+    """Render (layer, colour, dither) in list order, later layers on top."""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, False)
+    view.max_hier()
+    view.clear_layers()
+    for layer, color, dither in styles:
+        node = lay.LayerPropertiesNode()
+        info = layout.get_info(layer)
+        node.source = "%d/%d@1" % (info.layer, info.datatype)
+        node.fill_color = color
+        node.frame_color = color
+        node.dither_pattern = dither
+        view.insert_layer(view.end_layers(), node)
+    os.makedirs(os.path.dirname(os.path.abspath(png)), exist_ok=True)
+    view.save_image_with_options(png, pixels_x, pixels_y, 1, 1, 1.0, target, False)
+    if not os.path.isfile(png) or os.path.getsize(png) == 0:
+        fail("no picture written to %s" % png)
+
+
 def draw(arguments):
     import klayout.db as db
     import klayout.lay as lay
@@ -337,36 +401,21 @@ def draw(arguments):
     margin = 20
     left_margin = 50
     bottom_margin = 40
-    swatch = 11
-    line = 18
-    legend_width = swatch + 8 + max(lettering.bitmap(entry, "small")[0] for entry in entries)
-    die_pixels = arguments.width - left_margin - 2 * margin - legend_width
+    die_pixels = arguments.width - left_margin - 2 * margin - legend_width(lettering, entries)
     if die_pixels < 100:
         fail("a picture %d pixels wide leaves no room for the die beside the legend" % arguments.width)
     scale = (die[2] - die[0]) / die_pixels
-    title_band = 56
     title = "%s placement" % block + (", run %s" % arguments.run if arguments.run else "")
     subtitle = "cells by unit, from %s" % shown_path(source)
     pixels_x = max(arguments.width, left_margin + margin + max(lettering.bitmap(title, "large")[0],
                                                                lettering.bitmap(subtitle, "small")[0]))
     die_height = (die[3] - die[1]) / scale
-    pixels_y = int(round(title_band + max(die_height, len(entries) * line) + bottom_margin))
+    pixels_y = int(round(TITLE_BAND + max(die_height, len(entries) * LEGEND_LINE) + bottom_margin))
     origin_x = die[0] - left_margin * scale
-    top_y = die[3] + title_band * scale
+    top_y = die[3] + TITLE_BAND * scale
 
-    def write(string, x, y, align="left", turned=False, font="small"):
-        """Write string centred on y (on x when turned), in microns."""
-        width, height, runs = lettering.bitmap(string, font)
-        along = {"left": 0, "center": width / 2, "right": width}[align] * scale
-        for row, row_runs in enumerate(runs):
-            for start, end in row_runs:
-                if turned:
-                    box = db.DBox(x - height * scale / 2 + row * scale, y - along + start * scale,
-                                  x - height * scale / 2 + (row + 1) * scale, y - along + end * scale)
-                else:
-                    box = db.DBox(x - along + start * scale, y + height * scale / 2 - (row + 1) * scale,
-                                  x - along + end * scale, y + height * scale / 2 - row * scale)
-                top.shapes(text_layer).insert(box)
+    def write(string, x, y, align="left", turned=False):
+        letter(top.shapes(text_layer), lettering, string, x, y, scale, align, turned)
 
     # Cells, one layer a group
     layers = {}
@@ -404,37 +453,15 @@ def draw(arguments):
             write(name, x, y + 4 * mark, "center")
 
     # Title and source above the die, legend east of it
-    write(title, die[0], die[3] + title_band * scale * 0.62, font="large")
-    write(subtitle, die[0], die[3] + title_band * scale * 0.2)
-    legend_x = die[2] + margin * scale
-    for index, (label, entry) in enumerate(zip(order, entries)):
-        y = die[3] - (index + 0.5) * line * scale
-        top.shapes(layers[label]).insert(db.DBox(legend_x, y - swatch * scale / 2, legend_x + swatch * scale,
-                                                 y + swatch * scale / 2))
-        write(entry, legend_x + (swatch + 8) * scale, y)
+    draw_heading(top.shapes(text_layer), lettering, title, subtitle, die[0], die[3], scale)
+    legend = [(layers[label], entry) for label, entry in zip(order, entries)]
+    draw_legend(top, top.shapes(text_layer), lettering, legend, die[2] + margin * scale, die[3], scale)
 
     # Render cells and lettering solid, outlines hollow
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(layout, False)
-    view.max_hier()
-    view.clear_layers()
     styles = [(layers[label], colors[label], 0) for label in order]
     styles += [(outline_layer, 0x000000, 1), (text_layer, 0x000000, 0)]
-    for layer, color, dither in styles:
-        node = lay.LayerPropertiesNode()
-        info = layout.get_info(layer)
-        node.source = "%d/%d@1" % (info.layer, info.datatype)
-        node.fill_color = color
-        node.frame_color = color
-        node.dither_pattern = dither
-        view.insert_layer(view.end_layers(), node)
     target = db.DBox(origin_x, top_y - pixels_y * scale, origin_x + pixels_x * scale, top_y)
-    os.makedirs(os.path.dirname(os.path.abspath(arguments.png)), exist_ok=True)
-    view.save_image_with_options(arguments.png, pixels_x, pixels_y, 1, 1, 1.0, target, False)
-    if not os.path.isfile(arguments.png) or os.path.getsize(arguments.png) == 0:
-        fail("no picture written to %s" % arguments.png)
+    save_picture(lay, layout, styles, arguments.png, pixels_x, pixels_y, target)
     say("%s, %d cells in %d groups, %d macros, wrote %s (%d x %d)" % (
         block, sum(len(values) for values in cells.values()), len(order), len(macros), arguments.png,
         pixels_x, pixels_y))

@@ -1,0 +1,115 @@
+# angle_cfar sign-off configuration of the spare-cell ECO (release 1.2)
+include = "signoff/angle_cfar.limits.toml"
+design = "build/spare_eco/source/design.json"
+
+[vars]
+top_eco = "build/angle_cfar/results/ihp-sg13g2/angle_cfar/eco"
+spare_eco = "build/angle_cfar/results/ihp-sg13g2/angle_cfar/spare_eco"
+# Synthesised netlist, set apart so that the patched testbench can run on
+# release 1.1's netlists (make spare-eco-bench-1v1)
+spare_eco_synth = "$spare_eco/1_2_yosys.v"
+engine_views = "build/cfar_engine/views"
+engine_gds = "build/cfar_engine/results/ihp-sg13g2/cfar_engine/eco/6_final.gds"
+
+# Equivalence is proved against the patched RTL's synthesis
+[files]
+synth = "$spare_eco_synth"
+odb = "$spare_eco/6_final.odb"
+gds = "$spare_eco/6_final.gds"
+
+# Metal-only change on release 1.1's routed top. Metal1 is not held: every
+# Via1 that lands on a spare's pin brings its Metal1 pad, and run R10 preview
+# found 224 such pads new (specification, Spare cells).
+[frozen]
+start = "$top_eco/6_final.odb"
+keep = ["ports", "pins", "outline", "clock_tree", "base_layers"]
+reason = "the change rewires spare cells placed in release 1.1 through Via1 and the routing layers, and moves, adds, removes and resizes no cell"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/angle_cfar_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/angle_cfar_shift.sdc"]
+
+# Kit SRAMs, the two-port one inside the engines
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Hardened engine, one view a corner
+[[macro]]
+name = "cfar_engine"
+lef = "$engine_views/cfar_engine.lef"
+gds = "$engine_gds"
+lib = { slow = "$engine_views/cfar_engine_slow.lib", typical = "$engine_views/cfar_engine_typ.lib", fast = "$engine_views/cfar_engine_fast.lib" }
+
+# AHB slave outputs fixed by the protocol choice
+[[allow]]
+what = "constant_output"
+names = ["ahb_readyout", "ahb_resp"]
+reason = "the slave has no wait state and never answers ERROR, so HREADYOUT is always 1 and HRESP always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "a slave with no wait state treats NONSEQ and SEQ alike, so only HTRANS[1] (a transfer) is read"
+
+# Scan chains 16 to 19 of the top's own registers
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
+stage = "layout"
+reason = "the flow swaps the top's flops for scan flops and stitches chains 16 to 19 by location after global placement"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test_mode the reset nets behind the synchroniser and the reset registers follow rst_n directly, and the tester holds rst_n inactive through the shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released through the two-register synchroniser u_rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["frst_n"]
+reason = "the SoC releases frst_n on an fclk edge, as an AHB reset is, so it is timed on fclk by recovery and removal and needs no synchroniser"
+
+# Register and status handshake between clk and fclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.config_request", "u_cfg_sync.config_acknowledge", "u_cfg_sync.status_request", "u_cfg_sync.status_acknowledge", "u_cfg_sync.core_running"]
+reason = "four-phase request and acknowledge of the register and status snapshots, and the core's running flag, each through a two-register synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.config_hold", "u_cfg_sync.status_hold"]
+reason = "held snapshots, loaded before the request rises and unchanged until the acknowledge returns; the receiving copy loads only on the synchronised request"

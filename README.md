@@ -25,11 +25,31 @@ an empty `build/`, one uninterrupted `make signoff` rebuilt both levels to
 GDS with both ECOs (runs E10 and R9), gave SIGNOFF PASS at both levels with
 the outline fixed at RTL freeze as a goal and the record check, passed every
 own check (`make checks-all`), and wrote the hand-off (`make handoff`), in
-7,696 s at eight threads. Later commits change only documents,
-excerpts and pictures. The RTL is frozen at commit 5551111. `signoff/pending`
-lists nothing. The run is recorded in
+7,696 s at eight threads. Later commits change no input of release 1.1's
+build: they add release 1.2's files beside it, documents, excerpts and
+pictures. The RTL is frozen at commit 5551111. `signoff/pending`
+lists nothing for the engine's and the top's configurations. The run is recorded in
 [runs/r9_release.rst](runs/r9_release.rst), beside release 1.0's
 ([runs/r7_release.rst](runs/r7_release.rst)).
+
+**Release 1.2, in progress, not declared.** Release 1.2 refuses a `STRIDE`
+write whose merged value is 0 (it sets `param_error` instead) and reads
+`ID` as 0x4143_0101 (interface description, Releases). It is a metal-only
+change on release 1.1's routed top, made from the spare cells, with the
+engine unchanged. Its RTL and testbench change is a patch
+(`eco/stride_refusal.patch`) that make applies to a copy, so that release
+1.1 still rebuilds from `rtl/` and `tb/`, and `make spare-eco` derives the
+logic from the patched RTL's synthesis, maps it onto spares and reroutes
+(`signoff/angle_cfar_spare_eco.toml` judges it). The first run of it (R10
+preview, [runs/r10_spare_eco_preview.rst](runs/r10_spare_eco_preview.rst))
+wired 51 spares with no cell added, removed, moved or resized, and proved
+the changed layout equal to the patched RTL, but the changed top is not
+signed off: setup misses by 2.600 ns on eight AHB read paths and six nets
+break the antenna rule (`signoff/pending`). Its hold mend met its aim
+(+0.105 ns at sign-off, from +0.013 ns). No clean release run of release
+1.2 was made.
+
+<img src="doc/images/spare_eco_change.png" alt="changed area of release 1.2" width="240">
 
 Changed since release 1.0 (commit 5a421f5):
 
@@ -143,6 +163,8 @@ it with `sg13g2_buf_16`. The budget is stated and judged in place
   the IHP SG13G2 kit in `$PDK_ROOT` (cells, SRAMs).
 - Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout,
   Python 3, and Rumur for the protocol models (`apt-get install rumur`).
+- Z3, which the derivation of release 1.2's change asks for inputs that
+  tell registers apart, and `patch`, which applies its RTL change.
 
 ## Use
 
@@ -160,11 +182,16 @@ it with `sg13g2_buf_16`. The budget is stated and judged in place
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on each, the project's own checks and the hand-off; a failed sign-off is kept in `build/signoff_status` and fails the target at the end |
 | `make doc-pictures` | the placement pictures of both levels from their routed databases, copied into `doc/images/` |
 | `make handoff` | builds the hand-off of both levels in `build/handoff` (GDS, LEF, Liberty and SPEF a corner, netlist, SDC, partition budgets, reports, manifest); see the integration notes |
+| `make spare-eco-source` | release 1.2's RTL and testbench: a copy of `rtl/` and `tb/` with `eco/stride_refusal.patch` applied |
+| `make spare-eco`, `make signoff-spare-eco` | release 1.2's change on spares of release 1.1's routed top (flow variant `spare_eco`), and its sign-off |
+| `make spare-eco-bench-1v1` | release 1.2's testbench on release 1.1's netlists, where it must fail |
+| `make checks-spare-eco`, `make handoff-spare-eco`, `make spare-eco-picture` | the own checks, the hand-off and the picture of the changed top |
+| `make release` | `make signoff`, then release 1.2's change, its sign-off, the patched testbench on release 1.1, its own checks and hand-off |
 | `bash .ci/run` | what CI runs |
 
 The test command is `bash .ci/run`. It runs `signoff run --only
-lock,design,bench,coverage,mutants` on the top and on the engine, each with
-its own testbench,
+lock,design,bench,coverage,mutants` on the top, on release 1.2's patched
+copy of the top and on the engine, each with its own testbench,
 the reference model's self-check, the register crossing reset bench with its
 broken copies, the engine's flow through placement with its floorplan and
 scan check, and sign-off's early checks on both levels.
@@ -180,5 +207,6 @@ scan check, and sign-off's early checks on both levels.
 | `flow/` | flow settings, floorplan generators, power grids and hook scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, pending items |
+| `eco/` | release 1.2's patch of the RTL and testbench, and its helpers |
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `runs/` | table of runs and a record of each |
