@@ -331,7 +331,9 @@ Via1 pads on the changed top, at the spares' pins and at the pins of the
 nets that the router moved. A metal-only change therefore needs the Metal1
 mask and the via and metal masks above it. The change is made as a scripted
 ECO on the routed database: the new connections are routed incrementally,
-and the spare's tie net is released first.
+and the spare's tie net is released first. No diode can be added, so a gate
+that a rerouted net leaves on an island breaking the antenna rule moves to
+a net of its own, driven by a spare buffer beside the old net's driver.
 
 Power
 -----

@@ -22,11 +22,9 @@ SPARE_ECO_HANDOFF ?= $(BUILD)/handoff_spare_eco
 SPARE_ECO_KINDS = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_inv_1 sg13g2_buf_1 \
   sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
 SPARE_ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
-# Guides of rerouted nets move down from each layer to the one after it,
-# none by default; the antenna repair's margin for jumpers
-SPARE_ECO_LAYER_MAP ?=
-SPARE_ECO_JUMPER_MARGIN ?= 30
-SPARE_ECO_ANTENNA_ROUNDS ?= 1
+# Rounds of antenna buffers and their kind
+SPARE_ECO_ANTENNA_ROUNDS ?= 2
+SPARE_ECO_ANTENNA_BUFFER = sg13g2_buf_1
 SPARE_ECO_HOLD_AIM ?= 0.03
 SPARE_ECO_SCOPE = u_ahb_regs.
 SPARE_ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -72,8 +70,8 @@ spare-eco: spare-eco-patch spare-eco-hold
 	$(SPARE_ECO_ORFS) run RUN_SCRIPT=$(TOP_OWN_HOOKS)/spare_eco.tcl RUN_LOG_NAME_STEM=spare_eco \
 	  ECO_START=$(SPARE_ECO_START)/6_final.odb ECO_EDITS=$(abspath $(SPARE_ECO_BUILD))/patch/edits.json \
 	  ECO_HOLD="$(abspath $(SPARE_ECO_BUILD))/hold/func.txt $(abspath $(SPARE_ECO_BUILD))/hold/shift.txt" \
-	  ECO_DELAY_CELL=$(SPARE_ECO_DELAY_CELL) ECO_LAYER_MAP="$(SPARE_ECO_LAYER_MAP)" \
-	  ECO_JUMPER_MARGIN=$(SPARE_ECO_JUMPER_MARGIN) ECO_ANTENNA_ROUNDS=$(SPARE_ECO_ANTENNA_ROUNDS) ECO_REPORT=$(abspath $(SPARE_ECO_BUILD))/spare_eco_report.txt \
+	  ECO_DELAY_CELL=$(SPARE_ECO_DELAY_CELL) \
+	  ECO_ANTENNA_BUFFER=$(SPARE_ECO_ANTENNA_BUFFER) ECO_ANTENNA_ROUNDS=$(SPARE_ECO_ANTENNA_ROUNDS) ECO_REPORT=$(abspath $(SPARE_ECO_BUILD))/spare_eco_report.txt \
 	  ECO_TOUCHED=$(abspath $(SPARE_ECO_BUILD))/touched_nets.txt > /dev/null || \
 	  { tail -n 20 $(SPARE_ECO_LOGS)/spare_eco.log; exit 1; }; \
 	grep '^spare_eco:' $(SPARE_ECO_LOGS)/spare_eco.log; \

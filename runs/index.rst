@@ -286,13 +286,12 @@ covers E7 and R6), ``r9_release`` (which also covers E9 and R8) and
    * - R10 preview
      - top
      - release 1.2's change on spare cells of R9's database (development
-       build), sign-off of the changed top with ``--record``: SIGNOFF FAIL
-       on antenna (6 nets) and setup; frozen failed on Metal1's Via1 pads
-       only
-     - -2.600 (sign-off)
-     - -9.045 (sign-off)
+       build), with antenna buffers, sign-off of the changed top with
+       ``--record``: SIGNOFF OPEN, setup at the slow corner open
+     - -2.556 (sign-off)
+     - -7.946 (sign-off)
      - +0.105 (sign-off)
      - 0
      - 0
-     - 364,702 um2; 51 spares wired, 0 cells added, removed, moved or
+     - 364,702 um2; 59 spares wired, 0 cells added, removed, moved or
        resized

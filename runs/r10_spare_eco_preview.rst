@@ -7,9 +7,12 @@ preview and equal to release 1.1's (the same DEFs, ``runs/r9_release.rst``),
 with eight threads: ``make spare-eco TOP_CPUS=0-7 TOP_CORES=8``, then
 ``signoff run signoff/angle_cfar_spare_eco.toml -j 8 --out
 build/signoff_spare_eco --record``. It is not a release run. The changed top
-is not signed off: antenna and setup fail and are listed in
-``signoff/pending``. Every figure below comes from this run unless a line
-names another.
+is not signed off: sign-off gives SIGNOFF OPEN, with setup at the slow corner
+open and listed in ``signoff/pending``. Every figure below comes from this
+run unless a line names another. The run was made twice: its first pass,
+without the antenna buffers and with Metal1 in the ``[frozen]`` layers,
+failed the antenna and frozen checks too, and is described where it led to
+a change.
 
 What the change is
 ------------------
@@ -65,9 +68,10 @@ How it was made
         - 2
 
 #. The 56 gates and 3 functions are mapped by Yosys and ABC onto the spare
-   kinds alone (50 gates). Each gate takes the free spare, of its kind or of
-   a kind that does its function with inputs joined, whose longest new
-   branch to an input's existing pins is shortest. The script then edits a
+   kinds alone (51 gates). Each gate takes the free spare, of its kind or of
+   a kind that does its function with inputs joined (an AOI21 for a NOR, an
+   OAI21 for a NAND, a mux for an AND), whose longest new branch to an
+   input's existing pins is shortest. The script then edits a
    copy of the netlist, simulates it against the patched synthesis at every
    register and output, and the solver proves the 86 registers of
    ``u_ahb_regs`` equal.
@@ -77,13 +81,15 @@ How it was made
    ``scan_in[17]``, at +0.0127 ns.
 #. ``flow/angle_cfar/spare_eco.tcl`` wires the spares on release 1.1's
    final database, puts ``spare_c20_dlygate4sd1_1_10`` (20.7 um away) in
-   front of that scan input, reroutes the nets that lost a pin, joins the
-   new pins of the others, and writes the variant's ``6_1_fill.odb``. The
-   flow's report and GDS steps finish it. From the edits to the GDS took
-   590 s, and the whole target 655 s.
+   front of that scan input, reroutes the nets that lost a pin and joins the
+   new pins of the others. A gate that then breaks the antenna rule moves to
+   a net of its own, driven by the free spare buffer nearest its old net's
+   driver, and the nets involved are routed again (below). The script writes
+   the variant's ``6_1_fill.odb``, and the flow's report and GDS steps finish
+   it. From the edits to the GDS took 485 s, and the whole target 553 s.
 
-The spares used, by cluster, with the distance from the cluster to the
-nearest and the farthest of the 34 changed registers:
+The 51 spares of the logic, by cluster, with the distance from the
+cluster to the nearest and the farthest of the 34 changed registers:
 
 .. list-table::
    :header-rows: 1
@@ -95,41 +101,41 @@ nearest and the farthest of the 34 changed registers:
      - Farthest register (um)
    * - c36
      - 234, 3198
-     - a21oi, inv, nand2, nor2, o21ai, or2
+     - a21oi, and2, inv, nor2, o21ai, or2
      - 3.4
      - 692.5
-   * - c15
-     - 201, 2824
-     - and2, inv, mux2, nor2, o21ai
-     - 3.9
-     - 401.7
    * - c10
      - 193, 2574
-     - nand2, nor2, o21ai
+     - a21oi, nand2, nor2
      - 9.0
      - 642.3
    * - c63
      - 257, 3198
-     - a21oi, and2, inv, nand2, nor2, o21ai, or2
+     - and2, inv, mux2, nand2, nor2, o21ai, or2
      - 9.2
      - 693.9
-   * - c62
-     - 163, 3032
-     - a21oi, nor2, o21ai, or2
-     - 40.5
-     - 526.9
+   * - c15
+     - 191, 2839
+     - nor2, o21ai
+     - 14.3
+     - 391.3
    * - c35
      - 177, 2635
-     - inv, mux2, o21ai, xor2
+     - inv, mux2, xor2
      - 42.2
      - 588.3
+   * - c62
+     - 179, 3016
+     - a21oi, inv, mux2, or2
+     - 46.6
+     - 510.8
    * - c23
-     - 166, 3013
-     - a21oi, and2, or2
-     - 54.5
-     - 507.8
+     - 176, 3001
+     - a21oi, o21ai, or2
+     - 62.0
+     - 495.8
    * - c25
-     - 365, 3119
+     - 365, 3118
      - a21oi, and2, mux2, nand2, nor2, o21ai, or2
      - 81.6
      - 633.9
@@ -138,48 +144,49 @@ nearest and the farthest of the 34 changed registers:
      - a21oi, nor2, or2
      - 110.2
      - 816.7
-   * - c41
-     - 361, 2979
-     - a21oi, nor2
-     - 184.9
-     - 498.7
+   * - c30
+     - 373, 2502
+     - mux2, nand2
+     - 171.4
+     - 719.2
    * - c24
      - 390, 2877
-     - a21oi, and2, o21ai
+     - and2, mux2, o21ai, or2
      - 196.3
      - 415.5
-   * - c0
-     - 229, 2264
-     - nor2
-     - 243.5
-     - 945.4
+   * - c41
+     - 375, 2956
+     - a21oi, and2, mux2, nand2, o21ai, or2
+     - 208.7
+     - 482.2
    * - c56
-     - 171, 2162
-     - or2
-     - 345.3
-     - 1050.6
-   * - c9
-     - 167, 2121
-     - or2
-     - 387.1
-     - 1092.4
+     - 165, 2158
+     - nor2
+     - 349.7
+     - 1055.2
 
 The hold cell ``spare_c20_dlygate4sd1_1_10`` serves the one scan flop, 20.7
-um away. ``doc/images/spare_eco_change.png`` (``make spare-eco-picture
+um away. Seven spare buffers, each the free one nearest its net's driver,
+took the gates that broke the antenna rule after the first detailed route:
+two spare inputs (``spare_c41_o21ai_1_9/A2``, ``spare_c24_or2_1_3/A``), the
+change's own ``spare_c24_and2_1_2/B``, ``u_cfg_sync.config_hold[3]`` and
+``[7]`` at the far end of the stride nets, and two gates whose nets the
+router had moved (``_09081_``, ``_09145_``). The buffers sit 19 to 179 um
+from those drivers. 59 spares were used in all. ``doc/images/spare_eco_change.png`` (``make spare-eco-picture
 SPARE_ECO_RUN="R10 preview"``) draws the changed area with the spares used
 and the new wires by layer.
 
 Nets and masks
 --------------
 
-139 nets were touched: 39 lost a pin and were rerouted, and 100 gained one
-or are new. The router moved neighbours too, so the wiring of 621 nets in
-the final DEF differs from release 1.1's (``scripts/spare_eco_layers.py``;
-sign-off's ``nets_rerouted`` reads 622). Wire segments changed on Metal2
-(3,575), Metal3 (2,375), Metal4 (1,225), Metal5 (710) and TopMetal1 (60),
-and vias on Via1 (732), Via2 (2,169), Via3 (868), Via4 (690) and TopVia1
-(52). No Metal1 wire was added. The change needs the masks from Via1 to
-TopMetal1, and Metal1 too, for the Via1 pads (below).
+139 nets were touched by the change and 21 more by the antenna buffers: 38
+lost a pin and were rerouted, the others gained one or are new. The router
+moved neighbours too, so the wiring of 677 nets in the final DEF differs from
+release 1.1's (``scripts/spare_eco_layers.py``). Wire segments changed on
+Metal2 (3,893), Metal3 (2,674), Metal4 (1,161), Metal5 (934) and TopMetal1
+(47), and vias on Via1 (734), Via2 (2,473), Via3 (911), Via4 (651) and
+TopVia1 (52). No Metal1 wire was added. The change needs the masks from Via1
+to TopMetal1, and Metal1 too, for the Via1 pads (below).
 
 Sign-off
 --------
@@ -192,22 +199,28 @@ Sign-off
      - R10 preview
    * - Verdict
      - SIGNOFF PASS, 32 checks
-     - SIGNOFF FAIL: 28 passed; frozen, antenna and slack failed
+     - SIGNOFF OPEN: 30 passed, slack open
    * - Equivalence
      - to release 1.1's synthesis
      - to the patched RTL's synthesis, 6 of 6 items
    * - Setup, ``func``, slow
      - +0.096 ns
-     - -2.600 ns, 8 of 6,817 endpoints
+     - -2.556 ns, 6 of 6,817 endpoints, -7.946 ns in all
    * - Setup, ``shift``, slow
      - +5.443 ns
      - +5.443 ns
    * - Hold, ``func`` and ``shift``, fast
      - +0.013 ns
      - +0.105 ns
+   * - Antenna
+     - 0 nets
+     - 0 nets
    * - Cells added, removed, moved, resized
      - no such goal
      - 0, 0, 0, 0
+   * - Nets rerouted (sign-off)
+     - 
+     - 680
    * - Cell area
      - 364,702 um2
      - 364,702 um2
@@ -215,35 +228,40 @@ Sign-off
      - 118.34 mW
      - 118.34 mW
 
+The excerpt is ``runs/excerpts/signoff_r10_preview.txt``.
+
 The frozen check held the ports, pins, outline, clock tree and base layers
-exactly. It failed on Metal1 alone, with 224 changes, each a new Via1 pad
-(``_01545_ (Via1_YY new at 308.16 3198.72)``, for example). A spare's output
-has no via until it is used, so no change on spares can leave Metal1 as it
-was. The specification's Spare cells section said that it would. It now
-says that a metal-only change needs the Metal1 mask for the Via1 pads, and
-names this run, and Metal1 left the ``[frozen]`` layers of the changed top's
-configuration. The frozen check alone then passed (``signoff run
-signoff/angle_cfar_spare_eco.toml --only frozen,goals --out
-build/signoff_spare_eco_frozen``: frozen 5 of 5 items).
+exactly. In the first pass it also held Metal1, and failed there alone,
+with 224 changes, each a new Via1 pad (``_01545_ (Via1_YY new at 308.16
+3198.72)``, for example). A spare's output has no via until it is used, so
+no change on spares can leave Metal1 as it was. The specification's Spare
+cells section said that it would. It now says that a metal-only change
+needs the Metal1 mask for the Via1 pads, and names this run, and Metal1
+left the ``[frozen]`` layers of the changed top's configuration.
 
-The antenna check failed on six nets, all on Metal4: ``net689`` at a spare
-input (239.43 against 200), ``fabric_stride[14]`` and ``fabric_stride[15]``
-at scan inputs of ``cfar_scale`` (446.93 and 223.74), ``fabric_stride[6]``
-at ``u_cfg_sync.config_hold[6]`` (209.70), ``net6074``, a neighbour that the
-router moved (414.24), and ``spare_eco_net19`` at a spare input (341.49).
-The stride nets run about 800 um to ``cfg_sync``, and once rerouted they
-reach some gates through a Metal4 island that joins its driver only above.
-Three more rounds, each rerouting those nets after ``repair_antennas
--jumper_only -ratio_margin 30``, left the same six, and the repair reported
-the violations but inserted no jumper. No diode may be added.
+In the first pass six nets broke the antenna rule on Metal4, worst
+``fabric_stride[14]`` at a scan input of ``cfar_scale`` (446.93 against
+200). The stride nets run about 800 um to ``cfg_sync``, and once rerouted
+they reached some gates through a Metal4 island that joins its driver only
+above. Three rounds of ``repair_antennas -jumper_only -ratio_margin 30``,
+each followed by a new global and detailed route of those nets, left the
+same six: the repair reported the violations and inserted no jumper. No
+diode may be added, so the ECO now gives each such gate a spare buffer by
+its net's driver (How it was made), and the check passes.
 
-Setup failed at the slow corner on eight ``fclk`` endpoints of
-``ahb_rdata``, worst ``ahb_wdata[7]`` to ``ahb_rdata[0]`` at -2.600 ns. The
-input budget is 5.7 ns of the 14.285 ns period, and the path runs through
-six spare gates (1.0 to 0.5 ns each with their long wires) before the read
-path. The spares of the change lie along 1,100 um of the spine, because each
-cluster holds one gate of each kind and the mapping needs up to 14 of one
-kind, and their assignment takes no account of timing.
+Setup fails at the slow corner on six ``fclk`` endpoints of ``ahb_rdata``,
+worst ``ahb_wdata[15]`` to ``ahb_rdata[0]`` at -2.556 ns, through eight of
+the change's spares (0.2 to 1.2 ns each with their wires). A read in the
+data phase of a write returns the next register values, so the write data
+reach the read data register in one cycle. With the input budget of 5.7 ns
+of the 14.285 ns period, release 1.1 leaves that path little: an STA run on
+release 1.1's top at the slow corner with sign-off's extraction gave +2.24
+ns at ``ahb_rdata[0]``, +1.56 ns at ``ahb_rdata[5]`` and +6.25 ns at the
+stride register. The refusal puts a zero check of the 16 merged bits into
+that path, at least four levels of two-input gates and the select after
+them, on spares that lie along 1,100 um of the spine, since each cluster
+holds one gate of each kind. Spares side by side would still add about
+1.5 ns, which ``ahb_rdata[5]`` does not have.
 
 The hold mend met its aim at sign-off: +0.105 ns in both modes, from
 +0.013 ns.
@@ -258,13 +276,14 @@ on two equal DEFs and on an edits file that names an unwired spare.
 Not run, or not met
 -------------------
 
-- The own checks of the changed top (``make checks-spare-eco``), the
-  hand-off of the changed top (``make handoff-spare-eco``) and the patched
-  testbench on release 1.1's netlist within this build were not part of
-  this run. The patched testbench's run on release 1.1's netlists is in the
+- The own checks of the changed top (``make checks-spare-eco``) and its
+  hand-off (``make handoff-spare-eco``) were not part of this run, so the
+  clock report of the changed top and its LEF were not compared with
+  release 1.1's. The patched testbench's run on release 1.1's netlists is in the
   verification notes (Release 1.2 testbench).
 - No clean release run of release 1.2 was made, and release 1.2 is not
   declared.
-- Open for the next run: a spare assignment that keeps the change's gates
-  near each other and times the AHB paths, and jumpers for the antenna nets
-  (or a change that leaves the long stride nets unrouted).
+- Open: setup on the AHB read path. Closing it needs the zero check out of
+  the path from the write data to the read data register, or spares close
+  enough and fast enough to fit 1.56 ns, which no placement of the one-drive
+  spares has been shown to reach.

@@ -202,68 +202,102 @@ puts "spare_eco: $rerouted nets rerouted, [expr { [llength $touched] - $rerouted
 set handle [open $::env(ECO_TOUCHED) w]
 puts $handle [join [lsort $touched] \n]
 close $handle
-puts $report "spares used: [llength $used]; nets touched: [llength $touched]"
-close $report
+puts $report "spares used for the change: [llength $used]; nets touched: [llength $touched]"
 puts "spare_eco: [llength $used] spares wired, [llength $mended] hold endpoints mended, [llength $touched] nets to reroute"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/spare_eco_congestion.rpt
 
-# Keep the new wires on Metal4 and below. A long run on Metal5 or TopMetal1
-# that joins its driver only through a higher layer breaks the antenna rule
-# at a spare's small gate, and no diode may be added. The router has one
-# layer range for all nets, and the old guides of the held nets reach
-# Metal5, so each touched net's guides on Metal5 and TopMetal1 move down to
-# Metal3 and Metal4, which run the same ways.
-proc ::spare_eco_lower { names } {
-  set tech [[ord::get_db] getTech]
-  set lowered 0
-  foreach name $names {
-    set net [$::block findNet $name]
-    foreach guide [$net getGuides] {
-      set layer [[$guide getLayer] getName]
-      if { ![dict exists $::env(ECO_LAYER_MAP) $layer] } {
-        continue
-      }
-      set via_layer [$guide getViaLayer]
-      if { $via_layer ne "NULL" && [dict exists $::env(ECO_LAYER_MAP) [$via_layer getName]] } {
-        set via_layer [$tech findLayer [dict get $::env(ECO_LAYER_MAP) [$via_layer getName]]]
-      }
-      odb::dbGuide_create $net [$tech findLayer [dict get $::env(ECO_LAYER_MAP) $layer]] $via_layer \
-        [$guide getBox] [$guide isCongested]
-      odb::dbGuide_destroy $guide
-      incr lowered
-    }
-  }
-  return $lowered
-}
-set lowered [::spare_eco_lower $touched]
-puts "spare_eco: $lowered guides of the touched nets lowered"
-
-# Jumpers go into the global routes, so a net that breaks the antenna rule
-# after detailed routing is routed again from a new global route
+# A gate that breaks the antenna rule after detailed routing moves to a net
+# of its own, driven by a spare buffer beside its old net's driver: a net
+# with one driver and one load joins the driver at the layer of its long
+# run, so the gate's charge drains through the buffer's diffusion. The
+# router's jumper repair inserted no jumper here, and no diode may be added.
 set route_args [list -output_drc $::env(REPORTS_DIR)/spare_eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+set buffers {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(ECO_ANTENNA_BUFFER) && [string match spare_c* [$inst getName]] } {
+    lappend buffers $inst
+  }
+}
 set rounds 0
+set repeaters 0
 while { [check_antennas -report_file $::env(REPORTS_DIR)/spare_eco_antennas_$rounds.log] && $rounds < $::env(ECO_ANTENNA_ROUNDS) } {
   incr rounds
+
+  # Read the gates in violation from the report
+  set victims {}
   set handle [open $::env(REPORTS_DIR)/spare_eco_antennas_[expr { $rounds - 1 }].log]
-  set nets {}
   while { [gets $handle line] >= 0 } {
-    if { [regexp {^\s*Net:\s*(\S+)} $line - name] } {
-      lappend nets $name
+    if { [regexp {^\s*Net:\s*(\S+)} $line - net_name] } {
+      continue
+    }
+    if { [regexp {^\s*Pin:\s*(\S+)} $line - pin_name] } {
+      continue
+    }
+    if { [string match *VIOLATED* $line] && [lsearch -exact $victims [list $net_name $pin_name]] < 0 } {
+      lappend victims [list $net_name $pin_name]
     }
   }
   close $handle
-  puts "spare_eco: antenna round $rounds, reroute [join $nets {, }]"
+
+  # Give each gate its buffer, within an incremental global route
   global_route -start_incremental
-  foreach name $nets {
+  set rerouted {}
+  foreach victim $victims {
+    lassign $victim net_name pin_name
+    set net [$block findNet $net_name]
+    set split [string last / $pin_name]
+    set iterm [[$block findInst [string range $pin_name 0 [expr { $split - 1 }]]] findITerm \
+      [string range $pin_name [expr { $split + 1 }] end]]
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver eq "NULL" } {
+      puts $report "antenna $pin_name on $net_name: no cell drives the net, left as it is"
+      continue
+    }
+    lassign [::spare_eco_center $driver] x y
+    set best NULL
+    set best_distance 1e9
+    foreach buffer $buffers {
+      if { [lsearch -exact $used [$buffer getName]] >= 0 } {
+        continue
+      }
+      lassign [::spare_eco_center $buffer] bx by
+      set distance [expr { hypot($bx - $x, $by - $y) }]
+      if { $distance < $best_distance } {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    if { $best eq "NULL" } {
+      error "spare_eco: no free spare buffer for $pin_name"
+    }
+    incr repeaters
+    set branch [::spare_eco_net "spare_eco_antenna_$repeaters"]
+    set tie [[$best findITerm A] getNet]
+    ::spare_eco_connect [::spare_eco_release $best A] $net
+    ::spare_eco_connect [::spare_eco_release $best X] $branch
+    ::spare_eco_connect $iterm $branch
+    lappend used [$best getName]
+    lappend rerouted [$net getName] [$branch getName] [$tie getName]
+    puts $report [format "antenna %s on %s: %s, %.1f um from the driver %s" $pin_name $net_name [$best getName] \
+      $best_distance [$driver getName]]
+  }
+  puts "spare_eco: antenna round $rounds, [llength $victims] gates in violation, [llength $rerouted] nets to route again"
+  foreach name [lsort -unique $rerouted] {
     set wire [[$block findNet $name] getWire]
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire
     }
   }
   global_route -end_incremental
-  repair_antennas -jumper_only -ratio_margin $::env(ECO_JUMPER_MARGIN) -allow_congestion
-  ::spare_eco_lower $nets
+  if { ![llength $rerouted] } {
+    break
+  }
   detailed_route {*}$route_args
 }
 # Sign-off's antenna check judges what is left
@@ -271,10 +305,23 @@ set left [check_antennas -report_file $::env(REPORTS_DIR)/spare_eco_antennas.log
 if { $left } {
   puts "spare_eco: WARNING, $left nets still break the antenna rule after $rounds rounds,\
     see $::env(REPORTS_DIR)/spare_eco_antennas.log"
+  puts $report "antenna: $left nets still in violation after $rounds rounds"
 }
-if { ![design_is_routed] } {
-  error "spare_eco: design has unrouted nets"
+set unrouted {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" } {
+    continue
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend unrouted [$net getName]
+  }
 }
+if { [llength $unrouted] } {
+  error "spare_eco: [llength $unrouted] nets have no wire: [join [lrange $unrouted 0 9] {, }]"
+}
+
+puts $report "spares used in all: [llength $used], of them $repeaters antenna buffers"
+close $report
 
 # Write the fill stage of the variant
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -42,11 +42,12 @@ engine unchanged. Its RTL and testbench change is a patch
 logic from the patched RTL's synthesis, maps it onto spares and reroutes
 (`signoff/angle_cfar_spare_eco.toml` judges it). The first run of it (R10
 preview, [runs/r10_spare_eco_preview.rst](runs/r10_spare_eco_preview.rst))
-wired 51 spares with no cell added, removed, moved or resized, and proved
-the changed layout equal to the patched RTL, but the changed top is not
-signed off: setup misses by 2.600 ns on eight AHB read paths and six nets
-break the antenna rule (`signoff/pending`). Its hold mend met its aim
-(+0.105 ns at sign-off, from +0.013 ns). No clean release run of release
+wired 59 spares with no cell added, removed, moved or resized, proved the
+changed layout equal to the patched RTL, and passed every sign-off check but
+one: setup misses by 2.556 ns on six AHB read paths (`signoff/pending`),
+since the refusal's zero check lands in the one-cycle path from the write
+data to the read data register. Its hold mend met its aim (+0.105 ns at
+sign-off, from +0.013 ns). No clean release run of release
 1.2 was made.
 
 <img src="doc/images/spare_eco_change.png" alt="changed area of release 1.2" width="240">
