@@ -14,9 +14,9 @@ Views
 The hand-off is release 1.1's. Release 1.2 (``ID`` 0x4143_0101) changes
 only the top's metal and vias on spare cells, and keeps every port, pin,
 the outline and the clock tree. Its GDS, netlist, parasitics and Liberty
-views differ from release 1.1's, and its LEF can differ in the antenna
-values of pins whose nets it reroutes. It is not signed off yet (run R10
-preview) and none of its views has been written, so take no view of it.
+views differ from release 1.1's. Its LEF equals release 1.1's in run R10
+preview (``make handoff-spare-eco``). It is not signed off yet, so take no
+view of it.
 
 ``make handoff`` writes the hand-off of both levels into ``build/handoff/``,
 one folder for each level and one for the reports. The LEF abstract and the

@@ -266,6 +266,64 @@ holds one gate of each kind. Spares side by side would still add about
 The hold mend met its aim at sign-off: +0.105 ns in both modes, from
 +0.013 ns.
 
+Own checks and hand-off
+-----------------------
+
+``make checks-spare-eco CHECKS_CPUS=0-7`` ran every own check on the
+changed top with the unchanged engines. All passed but flat timing, whose
+setup at the slow corner in ``func`` reads -2.556 ns at ``ahb_rdata[0]``, as
+sign-off does (excerpt ``runs/excerpts/own_checks_r10_preview.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - R9 (release 1.1)
+     - R10 preview
+   * - Flat setup, ``func``, slow
+     - +0.096 ns
+     - -2.556 ns
+   * - Flat setup, ``shift``, slow
+     - +5.443 ns
+     - +5.443 ns
+   * - Flat hold, both modes, fast
+     - +0.024 ns (``scan_in[17]``)
+     - +0.055 ns (inside an engine)
+   * - Clock insertion delay
+     - 3.985 ns
+     - 3.988 ns
+   * - Clock skew over both levels
+     - 0.231 ns
+     - 0.234 ns
+   * - ``clk`` to the engine clock pins
+     - 0.040 ns apart
+     - 0.043 ns apart
+   * - Top sinks against the engine register mean
+     - -0.105 to +0.104 ns
+     - -0.106 to +0.105 ns
+   * - Partition budgets, both modes
+     - 72 met in each
+     - 72 met in each
+   * - Hold cells, share of standard-cell area
+     - 1.17%
+     - 1.17%
+   * - Scan shift, 20 chains
+     - pass
+     - pass
+
+The clock tree is frozen, and sign-off found its cells, places and sinks
+unchanged, but every clock arrival moved by 1 to 4 ps. The rerouted signal
+wires beside the clock nets change their coupling in the extraction. Every
+row of the clock report still passes. The hold share counts the delay cell
+that the mend used among the spares, as the count of spares is by name.
+
+``make handoff-spare-eco`` wrote the changed top's views (GDS, LEF, Liberty
+and SPEF of each corner, netlist and SDC) into ``build/handoff_spare_eco``.
+Its LEF and its antenna table equal release 1.1's: no port's net reaches a
+different gate or diffusion area.
+
+The checks took 1,623 s and the hand-off 58 s.
+
 Each new script was seen to fail on a bad input. ``spare_eco_patch.py``
 given release 1.1's own synthesis as the patched one stops with ``FAIL, no
 register changed, so there is nothing to patch``, and
@@ -276,11 +334,6 @@ on two equal DEFs and on an edits file that names an unwired spare.
 Not run, or not met
 -------------------
 
-- The own checks of the changed top (``make checks-spare-eco``) and its
-  hand-off (``make handoff-spare-eco``) were not part of this run, so the
-  clock report of the changed top and its LEF were not compared with
-  release 1.1's. The patched testbench's run on release 1.1's netlists is in the
-  verification notes (Release 1.2 testbench).
 - No clean release run of release 1.2 was made, and release 1.2 is not
   declared.
 - Open: setup on the AHB read path. Closing it needs the zero check out of

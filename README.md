@@ -47,7 +47,8 @@ changed layout equal to the patched RTL, and passed every sign-off check but
 one: setup misses by 2.556 ns on six AHB read paths (`signoff/pending`),
 since the refusal's zero check lands in the one-cycle path from the write
 data to the read data register. Its hold mend met its aim (+0.105 ns at
-sign-off, from +0.013 ns). No clean release run of release
+sign-off, from +0.013 ns; +0.055 ns flat, inside an engine), and every own
+check of the changed top passed but flat setup. No clean release run of release
 1.2 was made.
 
 <img src="doc/images/spare_eco_change.png" alt="changed area of release 1.2" width="240">
