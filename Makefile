@@ -146,6 +146,8 @@ signoff: signoff-top
 # HANDOFF_VIEWS is DESTINATION=SOURCE.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff_top
+# Views that only a release's own hand-off adds, as DESTINATION=SOURCE
+HANDOFF_EXTRA_VIEWS ?=
 HANDOFF_REPORTS ?= $(CHECKS_OUT)/clocks/clock_report.rst $(CHECKS_OUT)/budgets/budget_report_func.rst \
   $(CHECKS_OUT)/budgets/budget_report_shift.rst $(CHECKS_OUT)/cells/cell_count.txt \
   $(CHECKS_OUT)/worst_paths/worst_paths.txt
@@ -169,6 +171,7 @@ HANDOFF_VIEWS = \
   $(call handoff_spef,angle_cfar,$(HANDOFF_TOP_SIGNOFF)/parasitics) \
   angle_cfar/angle_cfar_func.sdc=constraints/angle_cfar_func.sdc \
   angle_cfar/angle_cfar_shift.sdc=constraints/angle_cfar_shift.sdc \
+  $(HANDOFF_EXTRA_VIEWS) \
   $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
     angle_cfar/effective/angle_cfar_$(mode)_$(corner).sdc=$(HANDOFF_TOP_SIGNOFF)/timing/$(mode)/$(corner)/effective.sdc \
     cfar_engine/effective/cfar_engine_$(mode)_$(corner).sdc=$(BUILD)/signoff/cfar_engine/timing/$(mode)/$(corner)/effective.sdc)) \

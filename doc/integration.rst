@@ -205,9 +205,10 @@ the same budget.
        from its merger registers to the north pins.
    * - ``ahb_``
      - 5.7 ns of the 14.285 ns ``fclk`` period
-     - The slave answers with no wait state, so the address decode and the
-       read multiplexer sit inside the block. Your interconnect keeps
-       8.6 ns for its own decode and multiplexer.
+     - The slave answers in the address phase's next cycle (from release
+       1.2 a write to ``STRIDE`` waits one cycle more), so the address
+       decode and the read multiplexer sit inside the block. Your
+       interconnect keeps 8.6 ns for its own decode and multiplexer.
    * - ``scan_``, ``test_mode``, ``frst_n``
      - 40% of the period of their clock
      - Scan ports go to a tester through your test logic, and ``frst_n`` is

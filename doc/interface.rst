@@ -101,9 +101,11 @@ Top-level ports
    * - ``ahb_rdata[31:0]``, ``ahb_readyout``, ``ahb_resp[0:0]``
      - out
      - 
-     - AHB-Lite slave outputs (HRDATA, HREADYOUT, HRESP). The slave has no
-       wait state, so ``ahb_readyout`` is always 1 and ``ahb_resp`` always 0
-       (OKAY).
+     - AHB-Lite slave outputs (HRDATA, HREADYOUT, HRESP). ``ahb_resp`` is
+       always 0 (OKAY). In release 1.1 the slave has no wait state and
+       ``ahb_readyout`` is always 1. From release 1.2 the data phase of a
+       write to ``STRIDE`` has one wait state (see `Releases`_), and
+       ``ahb_readyout`` is 1 in every other cycle.
    * - ``scan_en``
      - in
      - 1
@@ -225,8 +227,9 @@ Registers
 
 The registers sit on the AHB-Lite slave at byte offsets within a 4 KiB window.
 Byte and halfword writes update only the addressed bytes. Reads of an unused
-offset return 0 and writes to it are ignored. Every access is answered OKAY
-with no wait state.
+offset return 0 and writes to it are ignored. Every access is answered OKAY,
+with no wait state but for a write to ``STRIDE`` from release 1.2 (see
+`Releases`_).
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +291,9 @@ of one ``STATUS`` read are sampled in the same core cycle.
 Releases
 ~~~~~~~~
 
-The two releases differ in the value of ``ID`` and in a write that would set
-the stride to 0. You can tell them apart by reading ``ID``.
+The two releases differ in the value of ``ID``, in a write that would set
+the stride to 0, and in a wait state on every write to ``STRIDE``. You can
+tell them apart by reading ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +314,18 @@ The value that is judged is the stride after the written byte lanes have
 replaced their bytes. In release 1.2 a byte write of 0 is therefore taken
 while the other byte of the stride is nonzero, and refused when it is 0 too.
 A write to bytes 2 and 3 of ``STRIDE`` alone leaves the stride as it is and
-is never refused. Every other write to ``STRIDE`` behaves the same in both releases.
+is never refused.
+
+From release 1.2 the data phase of every write to ``STRIDE``, whatever its
+size, lanes and value, has one wait state: ``ahb_readyout`` is 0 in its first
+cycle and 1 in its second. The register takes or refuses the write at the
+end of the first cycle. A transfer whose address phase meets that data phase
+waits with it, so a read of ``STRIDE`` or ``STATUS`` right after the write
+returns the register as the write left it, ``param_error`` included, and a
+read right after any other write still returns the written value, as in
+release 1.1. Your interconnect must return ``ahb_readyout`` to ``ahb_ready``
+as AHB-Lite requires. Apart from the wait state and the refusal, a write to
+``STRIDE`` behaves the same in both releases.
 
 Moving the registers between clocks
 -----------------------------------

@@ -206,8 +206,9 @@ more survives for the same reason.
 Release 1.2 testbench
 ---------------------
 
-Release 1.2 refuses a ``STRIDE`` write that would set the stride to 0, and
-its ``ID`` reads 0x4143_0101 (Interface, Registers).
+Release 1.2 refuses a ``STRIDE`` write that would set the stride to 0, holds
+the data phase of every ``STRIDE`` write for one wait state, and its ``ID``
+reads 0x4143_0101 (Interface, Releases).
 Release 1.1's RTL and testbench stay as they are, so that its database can
 still be rebuilt, and the change to both is one patch,
 ``eco/stride_refusal.patch``. ``make spare-eco-source`` copies ``rtl/`` and
@@ -231,14 +232,28 @@ writing 1 to it and checks that it reads 0. The run checks these cases:
   0x1200, and in a second case 0x0034), and refused once the other byte is
   0 as well.
 * A second zero write while ``param_error`` is still set leaves it set.
-* A read in the transfer after a refused word write returns the old stride.
+* A read of ``STRIDE`` in the transfer after a refused word write returns
+  the old stride, and a read of ``STATUS`` there returns ``param_error``
+  set. After a taken word write (0x0056) that read returns it clear.
 * Four detections, placed at a stride of 0x0123 and offered 12 ``fclk``
   cycles after a refused write, request their rows at that stride and give
   the model's records.
 * ``ID`` reads 0x4143_0101.
 
-The error messages of these checks begin with ``zero STRIDE`` or ``ID``, or
-name the detections after a refused write. The table gives the sign-off
+The patch also changes the AHB master model. It drives ``ahb_ready`` from
+``ahb_readyout``, as a bus with one slave does, holds the address and write
+data of a transfer while the slave waits, and checks at every ``fclk`` edge
+that ``ahb_readyout`` is 0 in the first cycle of the data phase of a
+``STRIDE`` write and 1 in every other cycle, and that no address phase is
+taken while it is 0. That last assertion is the testbench's half of the
+changed top's one timing exception (Changed top's false path below). Each
+run's summary gives the wait states it saw: 26 in ``registers``, 1 in each
+of the four runs that write ``STRIDE`` once (``random`` from three seeds and
+``reset_fabric``), and 0 in the six runs that do not write it (run of
+``make spare-eco-source`` and the sign-off command in the table below).
+
+The error messages of these checks begin with ``zero STRIDE``, ``ID`` or
+``ahb_readyout is``, or name the detections after a refused write. The table gives the sign-off
 runs of the patched copy and, for comparison, of release 1.1, both on
 CPUs 8 to 13.
 
@@ -258,9 +273,9 @@ CPUs 8 to 13.
      - 11 of 11
      - 100% (1,197)
      - 99.4% (513 of 516)
-     - 28 of 30
+     - 29 of 30
      - 17 of 20
-     - 349 s
+     - 297 s
    * - ``signoff run signoff/angle_cfar.toml -j 6 --out
        build/spare_eco/function_1v1 --only design,bench,coverage,mutants``
        (release 1.1)
@@ -271,18 +286,18 @@ CPUs 8 to 13.
      - 17 of 20
      - 321 s
 
-The 11 runs take 7.0 s of simulation on the patched copy and 7.3 s on
-release 1.1. The three branches not reached are the same in both. The two
-draws differ in one mutant of ``ahb_regs``, which the ``registers`` run
-catches in both. Release 1.2 keeps release 1.1's four survivors (see
-Coverage and mutants) and has one more, mutant 31, ``data_valid`` stuck at 1
-in ``data_wrap`` of ``engine_hpass``. Release 1.1's run proves that mutant
-equivalent, but on the patched copy its proof did not finish in this run or
-in a second run of the mutants alone (``--out
-build/spare_eco/bench_mutants_rerun``, same figures), so it counts as a
-survivor. The patch does not touch the engines, and the engines of release
-1.2 see nothing that release 1.1 cannot give them when the refused writes
-are left out, so release 1.1's proof holds and no test can catch it.
+The 11 runs take 5.9 s of simulation on the patched copy and 7.3 s on
+release 1.1. The three branches not reached are the same in both. The
+patched copy's run keeps release 1.1's four survivors (see Coverage and
+mutants) and has no other; its draw differs from release 1.1's in the
+mutants of ``ahb_regs``, two of which it draws in the new zero check of the
+merged stride (a lane select stuck at 0, and the zero flag of the low write
+data byte stuck at 0), and the ``registers`` run catches both. An earlier
+form of the patch, with the zero check inside the case statement and no wait
+state, was run the same way for run R10 preview (28 of 30 and 17 of 20): its
+one more survivor, mutant 31, ``data_valid`` stuck at 1 in ``data_wrap`` of
+``engine_hpass``, is release 1.1's proved equivalent mutant, whose proof did
+not finish on that copy, and this run did not draw it.
 
 ``make spare-eco-bench-1v1`` runs the patched testbench on release 1.1's
 netlists. It runs sign-off's gate simulation under release 1.2's

@@ -10,7 +10,9 @@ import sys
 # Error lines of the release 1.2 register checks
 NEW_CHECKS = re.compile(r"^ERROR .*: (ID(?: after a write)?: register 018 reads"
                         r"|zero STRIDE"
-                        r"|detections at stride \d+ after a refused write)")
+                        r"|detections at stride \d+ after a refused write"
+                        r"|ahb_readyout is [01xz], expected [01]"
+                        r"|an address phase of [0-9a-f]+ is taken in the data phase of a STRIDE write)")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("out", help="sign-off's output folder of the gatesim run")

@@ -27,11 +27,16 @@ SPARE_ECO_ANTENNA_ROUNDS ?= 2
 SPARE_ECO_ANTENNA_BUFFER = sg13g2_buf_1
 SPARE_ECO_HOLD_AIM ?= 0.03
 SPARE_ECO_SCOPE = u_ahb_regs.
+# Outputs that the change drives anew: HREADYOUT, a tie in release 1.1
+SPARE_ECO_OUTPUTS = ahb_readyout
+# Functional constraints of the changed top: release 1.1's and the change's
+# own exception
+SPARE_ECO_FUNC_SDC = constraints/angle_cfar_spare_eco_func.sdc
 SPARE_ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SPARE_ECO_MACRO_LIBERTY = $(foreach sram,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
   $(TOP_SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(TOP_ENGINE_VIEWS)/cfar_engine_typ.lib
 
-.PHONY: spare-eco-synth spare-eco-hold spare-eco-patch spare-eco signoff-spare-eco \
+.PHONY: spare-eco-synth spare-eco-hold spare-eco-patch spare-eco spare-eco-false-path signoff-spare-eco \
   checks-spare-eco handoff-spare-eco release
 
 # Synthesis of the patched RTL, with release 1.1's settings
@@ -59,7 +64,8 @@ spare-eco-patch: spare-eco-synth
 	$(PYTHON) flow/scripts/spare_eco_patch.py --routed $(SPARE_ECO_START)/6_final.v \
 	  --patched $(SPARE_ECO_RESULTS)/1_2_yosys.v --def $(SPARE_ECO_START)/6_final.def \
 	  --liberty $(SPARE_ECO_LIBERTY) --macro-liberty $(SPARE_ECO_MACRO_LIBERTY) \
-	  --hold scan_en=0 test_mode=0 --ignore-output 'scan_out.*' --scope $(SPARE_ECO_SCOPE) \
+	  --hold scan_en=0 test_mode=0 --ignore-output 'scan_out.*' --patch-output $(SPARE_ECO_OUTPUTS) \
+	  --scope $(SPARE_ECO_SCOPE) \
 	  --spare-kinds $(SPARE_ECO_KINDS) --liberty-map $(SPARE_ECO_LIBERTY) \
 	  --work $(SPARE_ECO_BUILD)/patch --out $(SPARE_ECO_BUILD)/patch/edits.json
 
@@ -76,13 +82,38 @@ spare-eco: spare-eco-patch spare-eco-hold
 	  { tail -n 20 $(SPARE_ECO_LOGS)/spare_eco.log; exit 1; }; \
 	grep '^spare_eco:' $(SPARE_ECO_LOGS)/spare_eco.log; \
 	test -f $(SPARE_ECO_RESULTS)/6_1_fill.odb && \
-	cp $(SPARE_ECO_START)/6_final.sdc $(SPARE_ECO_RESULTS)/6_1_fill.sdc && \
+	{ cat $(SPARE_ECO_START)/6_final.sdc; grep -v '^source' $(SPARE_ECO_FUNC_SDC); } > $(SPARE_ECO_RESULTS)/6_1_fill.sdc && \
 	$(SPARE_ECO_ORFS) do-6_report do-gds > $(SPARE_ECO_LOGS)/spare_eco_finish.log 2>&1 || \
 	  { tail -n 20 $(SPARE_ECO_LOGS)/spare_eco_finish.log; exit 1; }; \
-	cp $(SPARE_ECO_START)/6_final.sdc $(SPARE_ECO_RESULTS)/6_final.sdc; \
+	cp $(SPARE_ECO_RESULTS)/6_1_fill.sdc $(SPARE_ECO_RESULTS)/6_final.sdc; \
 	echo "spare-eco: $$(( $$(date +%s) - start )) s from the edits to the GDS"
 	$(PYTHON) scripts/spare_eco_layers.py --start $(SPARE_ECO_START)/6_final.def \
 	  --final $(SPARE_ECO_RESULTS)/6_final.def --out $(SPARE_ECO_BUILD)/layers.txt
+
+# Proof of the changed top's false path (constraints/angle_cfar_spare_eco_func.sdc):
+# with ahb_ready low whenever ahb_readyout is, the write data reach no read
+# data register through its pins, and without that assumption they do. As a
+# bad input, the same exception through _09186_/A, where the next value of
+# CTRL's enable enters the read multiplexer (a read in the data phase of a
+# CTRL write, a true path), must fail the proof.
+SPARE_ECO_TRUE_PIN = _09186_/A
+spare-eco-false-path:
+	test -f $(SPARE_ECO_RESULTS)/6_final.v
+	@mkdir -p $(SPARE_ECO_BUILD)/false_path
+	sed 's|-through \[get_pins {[^}]*}\]|-through [get_pins {$(SPARE_ECO_TRUE_PIN)}]|' $(SPARE_ECO_FUNC_SDC) \
+	  > $(SPARE_ECO_BUILD)/false_path/true_path.sdc
+	grep -q '$(SPARE_ECO_TRUE_PIN)' $(SPARE_ECO_BUILD)/false_path/true_path.sdc
+	! $(PYTHON) flow/scripts/spare_eco_false_path.py --netlist $(SPARE_ECO_RESULTS)/6_final.v \
+	  --sdc $(SPARE_ECO_BUILD)/false_path/true_path.sdc \
+	  --liberty $(SPARE_ECO_LIBERTY) --macro-liberty $(SPARE_ECO_MACRO_LIBERTY) --hold scan_en=0 test_mode=0 \
+	  --work $(SPARE_ECO_BUILD)/false_path
+	@echo "spare-eco-false-path: the proof fails on the true path through $(SPARE_ECO_TRUE_PIN), as it must"
+	$(PYTHON) flow/scripts/spare_eco_false_path.py --netlist $(SPARE_ECO_RESULTS)/6_final.v --sdc $(SPARE_ECO_FUNC_SDC) \
+	  --liberty $(SPARE_ECO_LIBERTY) --macro-liberty $(SPARE_ECO_MACRO_LIBERTY) --hold scan_en=0 test_mode=0 \
+	  --work $(SPARE_ECO_BUILD)/false_path
+	$(PYTHON) flow/scripts/spare_eco_false_path.py --netlist $(SPARE_ECO_RESULTS)/6_final.v --sdc $(SPARE_ECO_FUNC_SDC) \
+	  --liberty $(SPARE_ECO_LIBERTY) --macro-liberty $(SPARE_ECO_MACRO_LIBERTY) --hold scan_en=0 test_mode=0 \
+	  --work $(SPARE_ECO_BUILD)/false_path --no-bus
 
 # Sign-off of the changed top, judged with release 1.1's engine
 signoff-spare-eco:
@@ -93,13 +124,16 @@ signoff-spare-eco:
 # Own checks of the changed top with the unchanged engines
 checks-spare-eco:
 	$(MAKE) --no-print-directory checks-all CHECKS_OUT=$(SPARE_ECO_CHECKS) \
-	  CHECKS_TOP_RESULTS=$(patsubst $(CURDIR)/%,%,$(SPARE_ECO_RESULTS)) CHECKS_TOP_SIGNOFF=$(SPARE_ECO_SIGNOFF)
+	  CHECKS_TOP_RESULTS=$(patsubst $(CURDIR)/%,%,$(SPARE_ECO_RESULTS)) CHECKS_TOP_SIGNOFF=$(SPARE_ECO_SIGNOFF) \
+	  CHECKS_SDC_func=$(SPARE_ECO_FUNC_SDC)
 
 # Hand-off of the changed top, its views written one corner a session
 handoff-spare-eco:
 	$(MAKE) --no-print-directory handoff HANDOFF=$(SPARE_ECO_HANDOFF) TOP_ECO_VARIANT=$(SPARE_ECO_VARIANT) \
 	  TOP_VIEWS_DIR=$(SPARE_ECO_VIEWS) TOP_VIEWS_SPEF_DIR=$(SPARE_ECO_SIGNOFF)/parasitics \
-	  HANDOFF_TOP_SIGNOFF=$(SPARE_ECO_SIGNOFF) CHECKS_OUT=$(SPARE_ECO_CHECKS)
+	  HANDOFF_TOP_SIGNOFF=$(SPARE_ECO_SIGNOFF) CHECKS_OUT=$(SPARE_ECO_CHECKS) \
+	  TOP_VIEWS_SDC=$(abspath $(SPARE_ECO_FUNC_SDC)) \
+	  HANDOFF_EXTRA_VIEWS=angle_cfar/angle_cfar_spare_eco_func.sdc=$(SPARE_ECO_FUNC_SDC)
 	@for file in angle_cfar.lef angle_cfar_antennas.txt; do \
 	  cmp -s $(HANDOFF)/angle_cfar/$$file $(SPARE_ECO_HANDOFF)/angle_cfar/$$file && \
 	    echo "handoff-spare-eco: $$file equals release 1.1's" || \
@@ -113,6 +147,7 @@ handoff-spare-eco:
 release: signoff
 	@failed=""; \
 	$(MAKE) --no-print-directory spare-eco || failed="$$failed spare-eco"; \
+	$(MAKE) --no-print-directory spare-eco-false-path || failed="$$failed spare-eco-false-path"; \
 	$(MAKE) --no-print-directory signoff-spare-eco; \
 	test "$$(cat $(SIGNOFF_STATUS)/angle_cfar_spare_eco 2>/dev/null)" = 0 || failed="$$failed signoff-spare-eco"; \
 	$(MAKE) --no-print-directory spare-eco-bench-1v1 || failed="$$failed spare-eco-bench-1v1"; \

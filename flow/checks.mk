@@ -30,9 +30,13 @@ CHECKS_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 CHECKS_CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CHECKS_MODES = func shift
 
+# The top's constraints of each mode (release 1.2 sets its own for func)
+CHECKS_SDC_func ?= constraints/angle_cfar_func.sdc
+CHECKS_SDC_shift ?= constraints/angle_cfar_shift.sdc
+
 # One flat session: 1 mode, 2 corner, 3 output folder, 4 engine SPEF if not sign-off's
 define checks_flat_session
-FLAT_MODE=$(1) FLAT_SDC=constraints/angle_cfar_$(1).sdc FLAT_CORNER=$(2) \
+FLAT_MODE=$(1) FLAT_SDC=$(CHECKS_SDC_$(1)) FLAT_CORNER=$(2) \
   FLAT_LIBERTY="$(CHECKS_LIBERTY_$(2))" \
   FLAT_TOP_NETLIST=$(CHECKS_TOP_NETLIST) FLAT_TOP_SPEF=$(CHECKS_TOP_SIGNOFF)/parasitics/$(2).spef \
   FLAT_ENGINE_NETLIST=$(CHECKS_ENGINE_NETLIST) \

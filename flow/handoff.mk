@@ -10,6 +10,8 @@ TOP_VIEWS_SCRIPT = $(TOP_OWN_HOOKS)/write_views.tcl
 TOP_VIEWS_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/angle_cfar/$(TOP_ECO_VARIANT)
 # Sign-off's extracted parasitics of each corner
 TOP_VIEWS_SPEF_DIR ?= $(BUILD)/signoff_top/parasitics
+# The functional constraints that the top's Liberty is written with
+TOP_VIEWS_SDC ?= $(TOP_SDC)
 VIEWS_CORNER_slow = slow_1p08V_125C
 VIEWS_CORNER_typ = typ_1p20V_25C
 VIEWS_CORNER_fast = fast_1p32V_m40C
@@ -23,7 +25,7 @@ top-views: engine-views
 	  case $$corner in slow) full=$(VIEWS_CORNER_slow);; typ) full=$(VIEWS_CORNER_typ);; fast) full=$(VIEWS_CORNER_fast);; esac; \
 	  test -f $(TOP_VIEWS_SPEF_DIR)/$$full.spef || { echo "top-views: no $(TOP_VIEWS_SPEF_DIR)/$$full.spef"; exit 1; }; \
 	  $(TOP_ECO_ORFS) --no-print-directory run CORNERS=$$corner RUN_SCRIPT=$(TOP_VIEWS_SCRIPT) \
-	    VIEWS_SDC=$(TOP_SDC) VIEWS_DIR=$(abspath $(TOP_VIEWS_DIR)) RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEWS_SDC=$(TOP_VIEWS_SDC) VIEWS_DIR=$(abspath $(TOP_VIEWS_DIR)) RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEWS_SPEF=$(abspath $(TOP_VIEWS_SPEF_DIR))/$$full.spef \
 	    > /dev/null || { echo "top-views: $$corner failed, see the log"; exit 1; }; \
 	  grep '^write_views:' $(TOP_VIEWS_LOGS)/views_$$corner.log; \

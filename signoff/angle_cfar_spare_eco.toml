@@ -42,9 +42,11 @@ figure = "cells_resized"
 max = 0
 
 # Modes
+# The functional mode takes release 1.1's constraints through the changed
+# top's own file, which adds the false path of the STRIDE zero check
 [[mode]]
 name = "func"
-sdc = ["constraints/angle_cfar_func.sdc"]
+sdc = ["constraints/angle_cfar_spare_eco_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -67,16 +69,17 @@ lef = "$engine_views/cfar_engine.lef"
 gds = "$engine_gds"
 lib = { slow = "$engine_views/cfar_engine_slow.lib", typical = "$engine_views/cfar_engine_typ.lib", fast = "$engine_views/cfar_engine_fast.lib" }
 
-# AHB slave outputs fixed by the protocol choice
+# AHB slave output fixed by the protocol choice. From release 1.2 the data
+# phase of a STRIDE write has a wait state, so HREADYOUT is no longer constant.
 [[allow]]
 what = "constant_output"
-names = ["ahb_readyout", "ahb_resp"]
-reason = "the slave has no wait state and never answers ERROR, so HREADYOUT is always 1 and HRESP always OKAY"
+names = ["ahb_resp"]
+reason = "the slave never answers ERROR, so HRESP is always OKAY"
 
 [[allow]]
 what = "unread_input"
 names = ["ahb_trans[0]"]
-reason = "a slave with no wait state treats NONSEQ and SEQ alike, so only HTRANS[1] (a transfer) is read"
+reason = "the slave treats NONSEQ and SEQ alike, and its one wait state depends on its own data phase, so only HTRANS[1] (a transfer) is read"
 
 # Scan chains 16 to 19 of the top's own registers
 [[inserted]]

@@ -85,6 +85,22 @@ proc ::spare_eco_connect { iterm net } {
 set held_nets {}
 set losing {}
 
+# Take a pin off its net, the holds lifted as for a move
+proc ::spare_eco_disconnect { iterm } {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if { [$old isDoNotTouch] } {
+    $old setDoNotTouch 0
+    lappend ::held_nets $old
+  }
+  ::spare_eco_touch $old
+  lappend ::losing [$old getName]
+  $iterm disconnect
+  $inst setDoNotTouch $held
+}
+
 # Take a spare's input off its tie net
 proc ::spare_eco_release { inst pin } {
   set iterm [$inst findITerm $pin]
@@ -101,8 +117,22 @@ proc ::spare_eco_release { inst pin } {
   return $iterm
 }
 
-# Wire the spares of the functional change
 set edits [json::json2dict [read [open $::env(ECO_EDITS)]]]
+
+# Take each changed output's old driver (a tie cell) off the port's net,
+# which a spare then drives. The old driver stays in place, unconnected.
+foreach edit [dict get $edits ports] {
+  lassign [dict get $edit release] name pin
+  set iterm [[::spare_eco_inst $name] findITerm $pin]
+  set net [::spare_eco_net [dict get $edit port]]
+  if { $iterm eq "NULL" || [$iterm getNet] ne $net } {
+    error "spare_eco: $name/$pin does not drive [dict get $edit port]"
+  }
+  ::spare_eco_disconnect $iterm
+  puts $report "released $name/$pin from [dict get $edit port]"
+}
+
+# Wire the spares of the functional change
 foreach spare [dict get $edits spares] {
   set inst [::spare_eco_inst [dict get $spare instance]]
   if { [[$inst getMaster] getName] ne [dict get $spare cell] } {

@@ -245,6 +245,8 @@ class Design:
                     self.loads.setdefault(net, []).append((name, pin))
         self.holds = holds
         self.values = {}
+        # register pins that a patch drives from a net of their own
+        self.pin_overrides = {}
 
     macro_outputs = {}
 
@@ -339,7 +341,8 @@ class Design:
     def next_state(self, name, variables):
         cell, pins = self.instances[name]
         info = self.library[cell]
-        v = {pin: (self.value(pins[pin]) if pin in pins else 0) for pin in info["inputs"]}
+        v = {pin: self.pin_overrides[(name, pin)] if (name, pin) in self.pin_overrides else
+             (self.value(pins[pin]) if pin in pins else 0) for pin in info["inputs"]}
         data = eval(info["next_state"], {"M": MASK}, {"v": v}) & MASK
         enable = self.clock_enable(name)
         state = variables.value(f"register:{name}")
@@ -416,6 +419,9 @@ def main():
     parser.add_argument("--macro-liberty", nargs="*", default=[])
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held in functional mode")
     parser.add_argument("--ignore-output", nargs="*", default=[], help="outputs that only the layout drives (regular expressions)")
+    parser.add_argument("--patch-output", nargs="*", default=[],
+                        help="outputs whose function the change may alter (regular expressions); each takes the "
+                             "patched synthesis' cone, and its old driver leaves the port's net")
     parser.add_argument("--scope", nargs="+", required=True, help="instance prefixes of the patched modules")
     parser.add_argument("--spare-prefix", default="spare_c")
     parser.add_argument("--spare-kinds", nargs="+", required=True)
@@ -423,9 +429,39 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--max-fanout", type=int, default=8, help="the kit's fanout limit, pins a driver")
+    parser.add_argument("--early-ports", nargs="*", default=["clk", "fclk"],
+                        help="input ports that count as early for the placement of the spares (clocks)")
+    parser.add_argument("--attempts", type=int, default=8,
+                        help="derivations, each with the inputs of the solver's last difference added to the vectors")
     args = parser.parse_args()
 
+    # The rectification judges candidates by simulation, so a rare case that
+    # the vectors miss can make a wrong edit. The solver's final check then
+    # finds inputs that tell the edited layout apart, and the derivation
+    # starts again with them among the vectors.
+    found = []
+    for attempt in range(1, args.attempts + 1):
+        try:
+            derive(args, found)
+            return
+        except Counterexample as difference:
+            print(f"spare_eco_patch: attempt {attempt}: the solver tells {difference.point} apart in the edited "
+                  f"layout; its inputs join the vectors and the derivation starts again")
+            found.append(difference.model)
+    fail(f"the solver still tells the edited layout apart after {args.attempts} derivations")
+
+
+class Counterexample(Exception):
+    def __init__(self, point, model):
+        super().__init__(point)
+        self.point = point
+        self.model = model
+
+
+def derive(args, found):
     os.makedirs(args.work, exist_ok=True)
+    Design.macro_outputs = {}
     library = read_liberty(args.liberty)
     for path in args.macro_liberty:
         text = open(path).read()
@@ -472,7 +508,7 @@ def main():
         fail(f"no register of the patched synthesis lies under {args.scope}")
 
     # Simulate, then ask the solver for inputs that tell the scope's registers apart
-    counterexamples = []
+    counterexamples = list(found)
     for attempt in range(3):
         variables = Variables(args.seed, counterexamples)
         routed.evaluate(variables)
@@ -497,19 +533,29 @@ def main():
     for name in sorted(registers_patched):
         if patched.next_state(name, variables) != routed.next_state(name, variables):
             changed.append(name)
+    changed_outputs = []
     for port in patched.ports["output"]:
         if any(re.fullmatch(pattern, port) for pattern in args.ignore_output):
             continue
         if patched.value(port) != routed.value(port):
-            fail(f"output {port} changed; only registers can be patched here")
+            if not any(re.fullmatch(pattern, port) for pattern in args.patch_output):
+                fail(f"output {port} changed; only registers and the outputs given by --patch-output can be patched")
+            changed_outputs.append(port)
+    for port in changed_outputs:
+        print(f"spare_eco_patch: output {port} changed")
     outside = [name for name in changed if not name.startswith(tuple(args.scope))]
     if outside:
         fail(f"{len(outside)} changed registers lie outside {args.scope}, first {outside[:3]}")
     print(f"spare_eco_patch: {len(changed)} registers changed")
     for name in changed:
         print(f"  {name}")
-    if not changed:
-        fail("no register changed, so there is nothing to patch")
+    if not changed and not changed_outputs:
+        fail("no register or output changed, so there is nothing to patch")
+
+    def driven_net(design, net):
+        while net in design.assigns:
+            net = design.assigns[net]
+        return net
 
     def rtl_name(net):
         return re.match(r"[A-Za-z]", net) and not re.fullmatch(
@@ -620,6 +666,12 @@ def main():
             if value in usable:
                 boundary[net] = usable[value]
                 return True
+            if MASK ^ value in usable:
+                # the complement of a layout net, through an inverter
+                source = "complement:" + net
+                boundary[source] = usable[MASK ^ value]
+                gates["complement:" + net] = ("sg13g2_inv_1", {"A": source, "Y": net})
+                return True
             if net not in patched.drivers:
                 return False
             name, pin = patched.drivers[net]
@@ -678,6 +730,10 @@ def main():
         # two helpers: a net that the patch already computes and a nearby layout net
         planned_nets = {}
         for name in planned_gates:
+            if name.startswith("complement:"):
+                net = name[len("complement:"):]
+                planned_nets.setdefault(patched.value(net), net)
+                continue
             cell, pins = patched.instances[name]
             for pin, (kind, _) in patched.library[cell]["outputs"].items():
                 if pin in pins:
@@ -743,6 +799,20 @@ def main():
                 continue
             usable.setdefault(value, []).append(net)
         usable = {value: pick(nets, routed, None) for value, nets in usable.items()}
+        # a changed output takes the patched synthesis' whole cone at its port
+        ports_wrong = [name for kind, name in wrong if kind == "output" and name in changed_outputs]
+        if ports_wrong:
+            port = ports_wrong[0]
+            data_net = driven_net(patched, port)
+            gates, boundary = cone_of(data_net, usable)
+            if gates is None:
+                fail(f"no cone drives output {port}")
+            fixes[port] = patched.value(port)
+            fixed_fanout.add(port)
+            plan.append(("port", port, data_net, gates, boundary))
+            planned_gates |= set(gates)
+            print(f"spare_eco_patch: round {round_number}, output {port} takes the whole cone of {len(gates)} gates")
+            continue
         # candidate nets: up to three gates back from the wrong registers' data pins
         candidates = set()
         frontier = []
@@ -824,12 +894,14 @@ def main():
         gates, boundary = cone_of(data_net, usable)
         if gates is None:
             fail(f"no cone corrects {name}")
-        fixes[routed.instances[name][1]["D"]] = patched.value(data_net)
+        # the data pin moves to a net of its own; the old net keeps its other loads
+        routed.pin_overrides[(name, "D")] = patched.value(data_net)
         plan.append(("pin", name, data_net, gates, boundary))
         planned_gates |= set(gates)
         print(f"spare_eco_patch: round {round_number}, register {name} takes the whole cone of {len(gates)} gates")
     else:
         fail("the registers are still wrong after 40 rounds")
+    routed.pin_overrides = {}
     routed.evaluate(variables)
 
     # Gather the gates and the nets that the patch must drive
@@ -838,8 +910,19 @@ def main():
     functions = []
     edits_pins = []
     edits_moves = []
+    edits_ports = []
     outputs = set()
     for step in plan:
+        if step[0] == "port":
+            _, port, data_net, cone_gates, cone_boundary = step
+            gates.update(cone_gates)
+            boundary.update(cone_boundary)
+            outputs.add(data_net)
+            layout_port = driven_net(routed, port)
+            if layout_port != port or port not in routed.drivers:
+                fail(f"output {port} of the layout has no driver of its own")
+            edits_ports.append((port, data_net, routed.drivers[port]))
+            continue
         if step[0] == "pin":
             _, name, data_net, cone_gates, cone_boundary = step
             gates.update(cone_gates)
@@ -874,6 +957,44 @@ def main():
 
     # Map the patch onto the spare kinds
     mapped, alias = map_patch(args, patched, gates, boundary, outputs, functions)
+    # A changed port is driven by a spare buffer of its own, as every
+    # switching port needs, and no gate of the patch reads the port's net
+    library_map = read_liberty([args.liberty_map])
+    port_nets = {}
+    for port, data_net, _ in edits_ports:
+        source = alias.pop(data_net, data_net)
+        port_nets[data_net] = "port:" + port
+        mapped[f"port_buffer_{port}"] = ("sg13g2_buf_1", {"A": source, "X": "port:" + port})
+
+    # Keep every net within the fanout limit: the patch's loads on a net
+    # that would exceed it move to spare buffers of their own
+    def resolved(net):
+        while net in alias:
+            net = alias[net]
+        return net
+
+    # readers by the net that they are on in the layout: several nets of the
+    # patch can be one layout net
+    readers = {}
+    for gate, (cell, pins) in sorted(mapped.items()):
+        for pin, net in sorted(pins.items()):
+            if pin in library_map[cell]["inputs"]:
+                net = resolved(net)
+                readers.setdefault(boundary.get(net, net), (net, []))[1].append((gate, pin))
+    for layout, (net, pins_on) in sorted(readers.items()):
+        existing = len(routed.loads.get(layout, [])) if net in boundary else 0
+        if existing + len(pins_on) <= args.max_fanout:
+            continue
+        count = -(-len(pins_on) // args.max_fanout)
+        if existing + count > args.max_fanout:
+            fail(f"net {boundary.get(net, net)} has {existing} loads, too many for {count} more buffers")
+        for index in range(count):
+            buffered = f"fanout:{net}:{index}"
+            mapped[f"fanout_buffer_{len(mapped)}"] = ("sg13g2_buf_1", {"A": net, "X": buffered})
+            for gate, pin in pins_on[index::count]:
+                mapped[gate][1][pin] = buffered
+        print(f"spare_eco_patch: {len(pins_on)} patch loads of {boundary.get(net, net)} "
+              f"({existing} loads already) go through {count} spare buffers")
     counts = {}
     for cell, _ in mapped.values():
         counts[cell] = counts.get(cell, 0) + 1
@@ -940,9 +1061,74 @@ def main():
 
     for gate in sorted(mapped):
         visit(gate)
+
+    # Late nets carry an input port's value through logic alone: ports arrive
+    # late in the cycle, register outputs early. A late gate's branches
+    # count in full, an early gate's at a quarter, so that late gates take
+    # the spares along their path first and early ones keep out of the way.
+    late_layout = {}
+
+    def is_late_layout(net):
+        if net in late_layout:
+            return late_layout[net]
+        late_layout[net] = False
+        if net in routed.ports["input"]:
+            late_layout[net] = net not in routed.holds and net not in args.early_ports
+        elif net in routed.assigns:
+            late_layout[net] = is_late_layout(routed.assigns[net])
+        elif net in routed.drivers:
+            name, pin = routed.drivers[net]
+            cell, pins = routed.instances[name]
+            info = routed.library.get(cell)
+            if info and info["outputs"][pin][0] == "logic" and not info["clock_gate"]:
+                late_layout[net] = any(is_late_layout(pins[input_pin]) for input_pin in info["inputs"] if input_pin in pins)
+        return late_layout[net]
+
+    late = {}
+    for gate in order:
+        cell, pins = mapped[gate]
+        inputs = []
+        for pin, net in pins.items():
+            if pin in library_map[cell]["inputs"]:
+                while net in alias:
+                    net = alias[net]
+                inputs.append(late[outputs_of[net]] if net in outputs_of else
+                              (net in boundary and is_late_layout(boundary[net])))
+        late[gate] = any(inputs)
+
+    # Where each output of the patch is read: the loads that move to it, the
+    # register pins that take it, and the old driver of a changed port
+    output_points = {}
+    for net, output in edits_moves:
+        output_points[output] = [places[name][:2] for name, pin in routed.loads.get(net, []) if name in places]
+    for name, pin, (source, net) in edits_pins:
+        if source != "layout" and name in places:
+            output_points.setdefault(net, []).append(places[name][:2])
+    for port, data_net, (driver, pin) in edits_ports:
+        if driver in places:
+            output_points.setdefault("port:" + port, []).append(places[driver][:2])
+
+    # The outputs of the patch that each gate leads to, whose places pull it
+    # as its inputs do
+    gate_readers = {}
+    for gate, (cell, pins) in mapped.items():
+        for pin, net in pins.items():
+            if pin in library_map[cell]["inputs"]:
+                while net in alias:
+                    net = alias[net]
+                if net in outputs_of:
+                    gate_readers.setdefault(outputs_of[net], set()).add(gate)
+    leads_to = {}
+    for gate in reversed(order):
+        cell, pins = mapped[gate]
+        ends = {net for pin, net in pins.items() if pin in library_map[cell]["outputs"] and output_points.get(net)}
+        for reader in gate_readers.get(gate, ()):
+            ends |= leads_to[reader]
+        leads_to[gate] = ends
+
     assignment = {}
     used = set()
-    for gate in order:
+    for gate in sorted(order, key=lambda gate: (not late[gate], order.index(gate))):
         cell, pins = mapped[gate]
         reaches = []
         for pin, net in pins.items():
@@ -951,13 +1137,33 @@ def main():
             source = net
             while source in alias:
                 source = alias[source]
-            reaches.append([position[outputs_of[source]]] if source in outputs_of else net_points(source))
+            if source in outputs_of:
+                if outputs_of[source] in position:
+                    reaches.append((1.0 if late[outputs_of[source]] else 0.25, [position[outputs_of[source]]]))
+            else:
+                reaches.append((1.0 if source in boundary and is_late_layout(boundary[source]) else 0.25,
+                                net_points(source)))
+            if pin in library_map[cell]["outputs"]:
+                continue
+        for pin, net in pins.items():
+            if pin in library_map[cell]["outputs"]:
+                if net in output_points and output_points[net]:
+                    reaches.append((1.0 if late[gate] else 0.25, output_points[net]))
+                for other in mapped:
+                    if other in position and other != gate:
+                        other_cell, other_pins = mapped[other]
+                        if any(p in library_map[other_cell]["inputs"] and n == net for p, n in other_pins.items()):
+                            reaches.append((1.0 if late[gate] else 0.25, [position[other]]))
+        for end in sorted(leads_to[gate]):
+            reaches.append((1.0 if late[gate] else 0.25, output_points[end]))
+        if not reaches:
+            reaches.append((0.25, [anchor]))
 
-        # the spare whose longest new branch to an input is shortest, of the
+        # the spare whose longest weighted new branch is shortest, of the
         # gate's own kind or of a kind that does its function
         def branch(item):
             place = places[item[0]][:2]
-            return max(min(math.dist(place, point) for point in points) for points in reaches)
+            return max(weight * min(math.dist(place, point) for point in points) for weight, points in reaches)
 
         choices = []
         for kind, pin_map in [(cell, None)] + STAND_INS.get(cell, []):
@@ -973,8 +1179,8 @@ def main():
         position[gate] = places[spare][:2]
 
     # Write the edits
-    edits = {"spares": [], "moves": [], "pins": [], "nets": []}
-    net_names = {}
+    edits = {"spares": [], "moves": [], "pins": [], "ports": [], "nets": []}
+    net_names = {"port:" + port: port for port, data_net, _ in edits_ports}
 
     def layout_net(net):
         while net in alias:
@@ -1001,7 +1207,10 @@ def main():
                                "loads": [[name, pin] for name, pin in routed.loads.get(net, [])]})
     for name, pin, (source, net) in edits_pins:
         edits["pins"].append({"instance": name, "pin": pin, "to": net if source == "layout" else layout_net(net)})
-    edits["nets"] = sorted(set(net_names.values()))
+    for port, data_net, (driver, pin) in edits_ports:
+        edits["ports"].append({"port": port, "release": [driver, pin], "to": layout_net("port:" + port)})
+    edits["nets"] = sorted(set(net_names.values()) - {port for port, _, _ in edits_ports})
+    edits["outputs_served"] = [port for port, _, _ in edits_ports]
     edits["registers_served"] = changed
 
     # Check the edits by simulating the edited layout against the patched synthesis
@@ -1045,7 +1254,8 @@ def routed_clock_gate(design, name):
 def next_state_with(design, name, value, variables):
     cell, pins = design.instances[name]
     info = design.library[cell]
-    v = {pin: (value(pins[pin]) if pin in pins else 0) for pin in info["inputs"]}
+    v = {pin: design.pin_overrides[(name, pin)] if (name, pin) in design.pin_overrides else
+         (value(pins[pin]) if pin in pins else 0) for pin in info["inputs"]}
     data = eval(info["next_state"], {"M": MASK}, {"v": v}) & MASK
     gate = routed_clock_gate(design, name)
     if gate is None:
@@ -1141,6 +1351,9 @@ class Cone:
         self.lines.append(f"(define-fun {symbol} () Bool {body})")
         return symbol
 
+    def point(self, kind, name):
+        return self.net(name) if kind == "output" else self.next_state(name)
+
     def next_state(self, name):
         design = self.design
         cell, pins = design.instances[name]
@@ -1170,8 +1383,8 @@ class Cone:
 def solve_difference(work, patched, routed, point_patched, point_routed):
     left = Cone(patched, "p:")
     right = Cone(routed, "r:")
-    a = left.next_state(point_patched[1])
-    b = right.next_state(point_routed[1])
+    a = left.point(*point_patched)
+    b = right.point(*point_routed)
     text = ["(set-logic QF_UF)"]
     text += [f"(declare-const {symbol} Bool)" for symbol in sorted(left.variables | right.variables)]
     text += left.lines + right.lines
@@ -1308,6 +1521,10 @@ def check_edits(routed, patched, edits, variables, scope, args):
             instances[name][1][pin] = move["to"]
     for edit in edits["pins"]:
         instances[edit["instance"]][1][edit["pin"]] = edit["to"]
+    for edit in edits["ports"]:
+        driver, pin = edit["release"]
+        if instances[driver][1].pop(pin, None) != edit["port"]:
+            fail(f"edited: {driver}/{pin} does not drive {edit['port']}")
     edited = Design.__new__(Design)
     edited.label = "edited"
     edited.ports = routed.ports
@@ -1315,6 +1532,7 @@ def check_edits(routed, patched, edits, variables, scope, args):
     edited.library = routed.library
     edited.assigns = routed.assigns
     edited.holds = routed.holds
+    edited.pin_overrides = {}
     edited.drivers = {}
     edited.loads = {}
     for name, (cell, pins) in instances.items():
@@ -1338,11 +1556,18 @@ def check_edits(routed, patched, edits, variables, scope, args):
         fail(f"the edited layout still differs at {len(wrong)} points, first {wrong[:5]}")
     proved = 0
     for name in scope:
-        if solve_difference(args.work, patched, edited, ("register", name), ("register", name)) is not None:
-            fail(f"the solver tells {name} apart in the edited layout")
+        model = solve_difference(args.work, patched, edited, ("register", name), ("register", name))
+        if model is not None:
+            raise Counterexample(name, model)
         proved += 1
+    for port in patched.ports["output"]:
+        if any(re.fullmatch(pattern, port) for pattern in args.patch_output):
+            model = solve_difference(args.work, patched, edited, ("output", port), ("output", port))
+            if model is not None:
+                raise Counterexample(port, model)
+            proved += 1
     print(f"spare_eco_patch: the edited layout matches the patched synthesis in simulation at every register "
-          f"and output, and the solver proves the {proved} registers under {args.scope} equal")
+          f"and output, and the solver proves the {proved} registers under {args.scope} and outputs given equal")
 
 
 class MacroPins:
