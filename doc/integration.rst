@@ -14,9 +14,14 @@ Views
 The hand-off is release 1.1's. Release 1.2 (``ID`` 0x4143_0101) changes
 only the top's metal and vias on spare cells, and keeps every port, pin,
 the outline and the clock tree. Its GDS, netlist, parasitics and Liberty
-views differ from release 1.1's. Its LEF equals release 1.1's in run R10
-preview (``make handoff-spare-eco``). It is not signed off yet, so take no
-view of it.
+views differ from release 1.1's, and its LEF equals release 1.1's in runs
+R10 preview and R11 preview (``make handoff-spare-eco``). Its functional
+constraints are ``angle_cfar_spare_eco_func.sdc``, which reads release
+1.1's ``angle_cfar_func.sdc`` and adds one false path (the interface
+description's wait state on a ``STRIDE`` write makes it false). In release
+1.2 ``ahb_readyout`` is no longer constant: connect it to your AHB-Lite
+interconnect's HREADY multiplexer, as the protocol asks. It is not signed
+off yet, so take no view of it.
 
 ``make handoff`` writes the hand-off of both levels into ``build/handoff/``,
 one folder for each level and one for the reports. The LEF abstract and the
