@@ -17,16 +17,16 @@ angle_cfar_spare_eco,bench_cycles_per_cell,256.2
 angle_cfar_spare_eco,cell_area_um2,364702
 angle_cfar_spare_eco,core_area_um2,5.50669e+06
 angle_cfar_spare_eco,die_area_um2,5.61073e+06
-angle_cfar_spare_eco,excepted_endpoints,6170
-angle_cfar_spare_eco,exceptions,16
-angle_cfar_spare_eco,hold_slack_ns,0.104906
+angle_cfar_spare_eco,excepted_endpoints,6187
+angle_cfar_spare_eco,exceptions,17
+angle_cfar_spare_eco,hold_slack_ns,0.105453
 angle_cfar_spare_eco,max_delays_ns,23.142
 angle_cfar_spare_eco,period_ns,7.142
-angle_cfar_spare_eco,power_mw,118.343
-angle_cfar_spare_eco,setup_slack_ns,-2.55583
-angle_cfar_spare_eco,synth_cells,9209
-angle_cfar_spare_eco,timed_endpoints,19743
-angle_cfar_spare_eco,wire_length_um,1.7946e+06
+angle_cfar_spare_eco,power_mw,118.346
+angle_cfar_spare_eco,setup_slack_ns,0.095675
+angle_cfar_spare_eco,synth_cells,9245
+angle_cfar_spare_eco,timed_endpoints,19745
+angle_cfar_spare_eco,wire_length_um,1.79501e+06
 cfar_engine,cell_area_um2,432310
 cfar_engine,core_area_um2,969782
 cfar_engine,die_area_um2,1.00468e+06

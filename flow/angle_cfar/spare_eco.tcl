@@ -120,7 +120,9 @@ proc ::spare_eco_release { inst pin } {
 set edits [json::json2dict [read [open $::env(ECO_EDITS)]]]
 
 # Take each changed output's old driver (a tie cell) off the port's net,
-# which a spare then drives. The old driver stays in place, unconnected.
+# which a spare then drives. The old driver stays in place, and later ties
+# an idle spare's input (below).
+set released {}
 foreach edit [dict get $edits ports] {
   lassign [dict get $edit release] name pin
   set iterm [[::spare_eco_inst $name] findITerm $pin]
@@ -129,6 +131,7 @@ foreach edit [dict get $edits ports] {
     error "spare_eco: $name/$pin does not drive [dict get $edit port]"
   }
   ::spare_eco_disconnect $iterm
+  lappend released $iterm
   puts $report "released $name/$pin from [dict get $edit port]"
 }
 
@@ -211,6 +214,39 @@ foreach file $::env(ECO_HOLD) {
     puts $report [format "hold %s %s at %.1f um, slack %.4f ns before" $pin_name [$best getName] $best_distance $slack]
   }
   close $handle
+}
+
+# A released tie cell would be left with no connection, which counts as a
+# removed cell. It ties the A input of the nearest spare that the change
+# left idle instead, in place of that input's tie net: the spare's output
+# stays open, so nothing reads the value. Buffers stay free for the antenna
+# rounds.
+set idle_kinds {sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1}
+foreach iterm $released {
+  set tie [$iterm getInst]
+  lassign [::spare_eco_center $tie] x y
+  set best NULL
+  set best_distance 1e9
+  foreach inst [$block getInsts] {
+    if { ![string match spare_c* [$inst getName]] || [[$inst getMaster] getName] ni $idle_kinds
+         || [lsearch -exact $used [$inst getName]] >= 0 } {
+      continue
+    }
+    lassign [::spare_eco_center $inst] sx sy
+    set distance [expr { hypot($sx - $x, $sy - $y) }]
+    if { $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if { $best eq "NULL" } {
+    error "spare_eco: no idle spare for the released tie [$tie getName]"
+  }
+  set tied [::spare_eco_net "spare_eco_tie_[llength $released]"]
+  ::spare_eco_connect $iterm $tied
+  ::spare_eco_connect [::spare_eco_release $best A] $tied
+  lappend used [$best getName]
+  puts $report [format "tie %s/%s now ties %s/A, %.1f um away" [$tie getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
 }
 
 foreach net [lsort -unique $held_nets] {

@@ -1,0 +1,220 @@
+R11 preview: release 1.2's change with a wait state on STRIDE writes
+=====================================================================
+
+R11 preview is the second run of release 1.2's change on release 1.1's
+routed top, after R10 preview (``runs/r10_spare_eco_preview.rst``) left
+setup open on the AHB read path. It ran in the development build, whose
+databases equal release 1.1's, with eight threads: ``taskset -c 0-7 make
+spare-eco``, then ``taskset -c 0-7 signoff run
+signoff/angle_cfar_spare_eco.toml -j 8 --out build/signoff_spare_eco
+--record``, ``make checks-spare-eco CHECKS_CPUS=8-13`` and ``make
+spare-eco-false-path``. It is not a release run. Every figure below comes
+from this run unless a line names another.
+
+What changed since R10 preview
+------------------------------
+
+R10 preview put the zero check of the merged stride into the one-cycle path
+from the write data to the read data register, since a read whose address
+phase meets the data phase of a write returns the next register values.
+That path has 1.56 to 2.24 ns in release 1.1, and the check on one-drive
+spares spread along the spine took 4.8 ns. Release 1.2 now holds the data
+phase of every write to ``STRIDE`` for one wait state (interface
+description, Releases): ``ahb_readyout`` is the inverse of the ``STRIDE``
+write decode, which release 1.1 drove from a tie cell. No address phase is
+taken while it is low, so no read meets the zero check, and a read of
+``STRIDE`` or ``STATUS`` right after the write returns the register as the
+write left it. The check now has the whole cycle to reach the stride
+register and ``param_error``.
+
+The read multiplexer still reads the stride's next value, whose logic now
+holds the check, so the timer still sees a path from the write data
+through the check to the read data register. The changed top's functional
+constraints (``constraints/angle_cfar_spare_eco_func.sdc``, release 1.1's
+file and one exception) declare setup on that path false, through the two
+pins where the check enters release 1.1's logic: ``_05859_/B``, the low
+byte's write select, and ``spare_c41_a21oi_1_8/A2``, the check's input to
+``param_error``'s next value. The testbench asserts at every ``fclk`` edge
+that ``ahb_readyout`` is 0 exactly in the data phase of a ``STRIDE`` write
+and that no address phase is taken then, and ``make spare-eco-false-path``
+proves the exception with Z3 on the changed layout's netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Question to the solver
+     - Registers ``ahb_rdata[31:0]``
+   * - Can the write data, through the two pins, change a read data
+       register's next state while a low ``ahb_readyout`` comes with a low
+       ``ahb_ready``?
+     - no for all 32: the path is false
+   * - The same without the bus assumption
+     - yes for 17 (``ahb_rdata[16:0]``): the pins do carry the write data
+   * - The same through ``_09186_/A``, where CTRL's next enable enters the
+       read multiplexer (a true path: a read in the data phase of a CTRL
+       write), with the bus assumption
+     - yes for ``ahb_rdata[0]``: the proof fails, as it must
+
+The second copy of each register's next state reads the two pins' fan-in
+with write data of its own, so the proof covers exactly the paths that
+``-from ahb_wdata -through`` the pins name. The pins are those of this
+run's mapping; a new mapping that moves them fails the proof and sign-off's
+check of names that match nothing.
+
+Three changes to ``flow/scripts/spare_eco_patch.py`` came from this run's
+trials, each seen at work in the run:
+
+- A changed output port (``--patch-output ahb_readyout``) takes the patched
+  synthesis' cone; its old driver, the tie cell ``_11788__365``, leaves the
+  port's net and stays in place, and a spare buffer drives the port, since
+  sign-off wants a buffer at every switching port and no logic on a port's
+  net (a trial without it failed sign-off's ``port_buffers`` item).
+- The patch keeps the kit's fanout limit of 8: a trial put 10 loads on
+  ``u_ahb_regs.data_lanes[1]`` and failed sign-off's fanout items, so the
+  patch's loads on such a net now go through spare buffers. This run's
+  mapping needed none.
+- Spares are placed late gates first. A net that carries an input port's
+  value through logic alone is late; a late gate's branches to its inputs,
+  its readers and the outputs of the patch that it leads to count in full,
+  an early gate's at a quarter. In a trial that placed gates from the
+  inputs on, nearest the middle of their input drivers, the check wandered
+  over six clusters down the spine and setup at the stride register missed
+  by 1.30 ns at the slow corner; here the check's late gates sit in the
+  clusters by the north edge (c63, c36, c25, c62, c23).
+
+The derivation also starts again, with the solver's inputs added to its
+vectors, when the final solver check tells the edited layout apart
+(``--attempts``, 8 at most). In this run the first derivation passed.
+
+The patched RTL checks the merged stride byte by byte with four kept nets
+(the written and the held byte of each half), so that the synthesis keeps
+the check of the late write data apart from that of the early stride
+register. This took the check from 42 to 29 gates of the patched synthesis.
+
+How it was made
+---------------
+
+``make spare-eco`` ran the steps of R10 preview: synthesis of the patched
+copy (9,252 cells), the derivation, the hold endpoints, and the ECO with
+its antenna rounds. 34 registers changed (``ahb_rdata[16:0]``,
+``param_error``, ``stride[15:0]``) and the output ``ahb_readyout``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Net replaced or output driven
+     - Helper
+     - New gates
+     - Registers corrected
+   * - 1
+     - output ``ahb_readyout``
+     - the patched synthesis' cone
+     - 6
+     - 
+   * - 2
+     - ``_01545_``, the select of the stride's byte muxes
+     - the zero check of the patched synthesis
+     - 29
+     - 31
+   * - 3
+     - ``_04002_``, in ``ahb_rdata[0]``'s read path (the ``ID`` bit)
+     - ``_03906_`` of the layout
+     - 0
+     - 1
+   * - 4
+     - ``_03803_``, in ``param_error``'s next state
+     - 4 gates of the patched synthesis
+     - 4
+     - 2
+
+The 39 gates and 3 functions were mapped onto 54 spares of the logic (17
+NOR, 15 AND, 6 NAND, 7 inverters, 5 OR, 3 AOI21, an XOR; where a cluster's
+NOR, AND or NAND was taken, an AOI21, a mux or an OAI21 stands in), and the
+port buffer ``spare_c25_buf_1_5`` makes 55. The solver proved the 86
+registers of ``u_ahb_regs`` and the port equal to the patched synthesis.
+The hold endpoint is release 1.1's one, ``u_merger.slot_count[128]/SCD``
+from ``scan_in[17]`` at +0.0127 ns, mended with
+``spare_c20_dlygate4sd1_1_10`` 20.7 um away. After the detailed route four
+gates broke the antenna rule, each now on a spare buffer by its net's
+driver (19.9 to 76.2 um away), and the second round found none. 60 spares
+were used in all. From the edits to the GDS took 634 s.
+
+The 55 spares of the logic by cluster, with the distance from the cluster
+to the nearest and the farthest of the 34 changed registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place (um)
+     - Spares
+     - Nearest register (um)
+     - Farthest register (um)
+   * - c63
+     - 249, 3203
+     - a21oi, and2, inv, mux2, nand2, nor2, o21ai, or2
+     - 2.4
+     - 708.5
+   * - c36
+     - 229, 3203
+     - a21oi, and2, inv, mux2, nand2, nor2, o21ai, or2
+     - 3.4
+     - 707.5
+   * - c15
+     - 182, 2826
+     - a21oi, mux2, nor2
+     - 15.8
+     - 413.8
+   * - c62
+     - 170, 3021
+     - a21oi, and2, inv, mux2, nor2, o21ai, or2
+     - 37.9
+     - 526.9
+   * - c35
+     - 168, 2640
+     - inv, xor2
+     - 42.2
+     - 588.3
+   * - c23
+     - 167, 3006
+     - a21oi, and2, inv, mux2, nor2, or2
+     - 54.5
+     - 507.8
+   * - c25
+     - 370, 3118
+     - a21oi, and2, buf, inv, mux2, nor2, or2
+     - 77.5
+     - 637.6
+   * - c26
+     - 372, 2672
+     - a21oi, nor2
+     - 161.5
+     - 561.6
+   * - c54
+     - 378, 2712
+     - a21oi, nor2
+     - 173.2
+     - 524.5
+   * - c41
+     - 369, 2962
+     - a21oi, and2, inv, mux2, nand2, nor2
+     - 184.9
+     - 498.7
+   * - c24
+     - 388, 2877
+     - a21oi, and2, mux2, nor2
+     - 193.2
+     - 416.9
+
+Nets and masks
+--------------
+
+139 nets were touched by the change: 37 lost a pin and were rerouted, the
+others gained one or are new. The router moved neighbours too, so the
+wiring of 646 nets in the final DEF differs from release 1.1's
+(``scripts/spare_eco_layers.py``). Wire segments changed on Metal2 (3,780),
+Metal3 (2,641), Metal4 (1,308), Metal5 (799) and TopMetal1 (55), and vias
+on Via1 (739), Via2 (2,353), Via3 (1,001), Via4 (737) and TopVia1 (67). No
+Metal1 wire was added; the change needs the masks from Metal1 (for the
+Via1 pads, specification, Spare cells) to TopMetal1.

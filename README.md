@@ -33,23 +33,23 @@ lists nothing for the engine's and the top's configurations. The run is recorded
 ([runs/r7_release.rst](runs/r7_release.rst)).
 
 **Release 1.2, in progress, not declared.** Release 1.2 refuses a `STRIDE`
-write whose merged value is 0 (it sets `param_error` instead) and reads
-`ID` as 0x4143_0101 (interface description, Releases). It is a metal-only
-change on release 1.1's routed top, made from the spare cells, with the
-engine unchanged. Its RTL and testbench change is a patch
+write whose merged value is 0 (it sets `param_error` instead), holds the
+data phase of every `STRIDE` write for one wait state, and reads `ID` as
+0x4143_0101 (interface description, Releases). It is a metal-only change on
+release 1.1's routed top, made from the spare cells, with the engine
+unchanged. Its RTL and testbench change is a patch
 (`eco/stride_refusal.patch`) that make applies to a copy, so that release
 1.1 still rebuilds from `rtl/` and `tb/`, and `make spare-eco` derives the
 logic from the patched RTL's synthesis, maps it onto spares and reroutes
-(`signoff/angle_cfar_spare_eco.toml` judges it). The first run of it (R10
-preview, [runs/r10_spare_eco_preview.rst](runs/r10_spare_eco_preview.rst))
-wired 59 spares with no cell added, removed, moved or resized, proved the
-changed layout equal to the patched RTL, and passed every sign-off check but
-one: setup misses by 2.556 ns on six AHB read paths (`signoff/pending`),
-since the refusal's zero check lands in the one-cycle path from the write
-data to the read data register. Its hold mend met its aim (+0.105 ns at
-sign-off, from +0.013 ns; +0.055 ns flat, inside an engine), and every own
-check of the changed top passed but flat setup. No clean release run of release
-1.2 was made.
+(`signoff/angle_cfar_spare_eco.toml` judges it, with the constraints
+`constraints/angle_cfar_spare_eco_func.sdc`). The first run (R10 preview,
+[runs/r10_spare_eco_preview.rst](runs/r10_spare_eco_preview.rst)) had no
+wait state and missed setup by 2.556 ns on the AHB read path, since a read
+in the data phase of a write met the zero check. The wait state keeps every
+read off that check, and one false path, proved with Z3 on the layout
+(`make spare-eco-false-path`), tells the timer so. The second run (R11
+preview, [runs/r11_spare_eco_preview.rst](runs/r11_spare_eco_preview.rst))
+is described there. No clean release run of release 1.2 has been made.
 
 <img src="doc/images/spare_eco_change.png" alt="changed area of release 1.2" width="240">
 
@@ -187,8 +187,9 @@ it with `sg13g2_buf_16`. The budget is stated and judged in place
 | `make spare-eco-source` | release 1.2's RTL and testbench: a copy of `rtl/` and `tb/` with `eco/stride_refusal.patch` applied |
 | `make spare-eco`, `make signoff-spare-eco` | release 1.2's change on spares of release 1.1's routed top (flow variant `spare_eco`), and its sign-off |
 | `make spare-eco-bench-1v1` | release 1.2's testbench on release 1.1's netlists, where it must fail |
+| `make spare-eco-false-path` | the Z3 proof of the changed top's one false path on its netlist, and its failure on a true path |
 | `make checks-spare-eco`, `make handoff-spare-eco`, `make spare-eco-picture` | the own checks, the hand-off and the picture of the changed top |
-| `make release` | `make signoff`, then release 1.2's change, its sign-off, the patched testbench on release 1.1, its own checks and hand-off |
+| `make release` | `make signoff`, then release 1.2's change, its false path's proof, its sign-off, the patched testbench on release 1.1, its own checks and hand-off |
 | `bash .ci/run` | what CI runs |
 
 The test command is `bash .ci/run`. It runs `signoff run --only
