@@ -333,7 +333,10 @@ mask and the via and metal masks above it. The change is made as a scripted
 ECO on the routed database: the new connections are routed incrementally,
 and the spare's tie net is released first. No diode can be added, so a gate
 that a rerouted net leaves on an island breaking the antenna rule moves to
-a net of its own, driven by a spare buffer beside the old net's driver.
+a net of its own, driven by a spare buffer beside the old net's driver. A
+port that the change drives anew takes a spare buffer, and the tie cell
+that drove it before stays in place and ties the input of the nearest idle
+spare, so that no cell is left without a connection (run R11 preview).
 
 Power
 -----

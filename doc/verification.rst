@@ -246,7 +246,7 @@ data of a transfer while the slave waits, and checks at every ``fclk`` edge
 that ``ahb_readyout`` is 0 in the first cycle of the data phase of a
 ``STRIDE`` write and 1 in every other cycle, and that no address phase is
 taken while it is 0. That last assertion is the testbench's half of the
-changed top's one timing exception (Changed top's false path below). Each
+changed top's one timing exception (see Changed top's false path). Each
 run's summary gives the wait states it saw: 26 in ``registers``, 1 in each
 of the four runs that write ``STRIDE`` once (``random`` from three seeds and
 ``reset_fabric``), and 0 in the six runs that do not write it (run of
@@ -326,6 +326,35 @@ and from all ones (gatesim 22 of 22 items), and its equivalence check proved
 the changed layout equal to that synthesis (equiv 6 of 6 items). CI runs
 the patched copy's bench, coverage and mutants on every commit (``release
 1.2 bench and mutants``).
+
+Changed top's false path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's read multiplexer still reads the stride's next value, which
+now holds the zero check, so the timer sees a one-cycle path from the write
+data through the check to the read data register. No read can take that
+path: the data phase of a ``STRIDE`` write has a wait state, and no address
+phase is taken in it. ``constraints/angle_cfar_spare_eco_func.sdc`` declares
+setup on it false, from ``ahb_wdata`` through the two pins where the check
+enters release 1.1's logic to the data pins of ``ahb_rdata``. Two things
+stand behind it:
+
+* The testbench's AHB master asserts at every ``fclk`` edge that
+  ``ahb_readyout`` is 0 exactly in the data phase of a ``STRIDE`` write, and
+  that no address phase is taken while it is.
+* ``make spare-eco-false-path`` (``flow/scripts/spare_eco_false_path.py``)
+  reads the exception's pins from the constraints file and the changed
+  layout's netlist, and asks Z3, for each read data register, for inputs
+  and a state under which its next state differs between the netlist and a
+  copy in which the two pins see other write data, while a low
+  ``ahb_readyout`` comes with a low ``ahb_ready``. It must find none. Asked
+  again without that assumption, it must find some, or the pins would carry
+  no write data at all. As a bad input, the same exception through
+  ``_09186_/A``, where the next value of ``CTRL``'s enable enters the read
+  multiplexer (a true path), must fail the proof. In run R11 preview all
+  three came out as they must: 32 of 32 registers free of the write data
+  through the pins, 17 reached without the assumption, and ``ahb_rdata[0]``
+  reached through ``_09186_/A``.
 
 Own sign-off checks
 -------------------

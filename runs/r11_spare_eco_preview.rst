@@ -4,12 +4,14 @@ R11 preview: release 1.2's change with a wait state on STRIDE writes
 R11 preview is the second run of release 1.2's change on release 1.1's
 routed top, after R10 preview (``runs/r10_spare_eco_preview.rst``) left
 setup open on the AHB read path. It ran in the development build, whose
-databases equal release 1.1's, with eight threads: ``taskset -c 0-7 make
-spare-eco``, then ``taskset -c 0-7 signoff run
-signoff/angle_cfar_spare_eco.toml -j 8 --out build/signoff_spare_eco
---record``, ``make checks-spare-eco CHECKS_CPUS=8-13`` and ``make
-spare-eco-false-path``. It is not a release run. Every figure below comes
-from this run unless a line names another.
+databases equal release 1.1's, with the release run's thread count:
+``taskset -c 0-5 make spare-eco TOP_CORES=8``, then ``taskset -c 0-5
+signoff run signoff/angle_cfar_spare_eco.toml -j 6 --out
+build/signoff_spare_eco --record``, ``make spare-eco-false-path`` and
+``make checks-spare-eco``. It is not a release run. Every figure below comes
+from this run unless a line names another. Earlier passes of it with four
+threads (``TOP_CORES`` left at 4) are described where they led to a
+change.
 
 What changed since R10 preview
 ------------------------------
@@ -61,8 +63,8 @@ with write data of its own, so the proof covers exactly the paths that
 run's mapping; a new mapping that moves them fails the proof and sign-off's
 check of names that match nothing.
 
-Three changes to ``flow/scripts/spare_eco_patch.py`` came from this run's
-trials, each seen at work in the run:
+Three changes to ``flow/scripts/spare_eco_patch.py`` and one to the ECO
+script came from this run's trials, each seen at work in the run:
 
 - A changed output port (``--patch-output ahb_readyout``) takes the patched
   synthesis' cone; its old driver, the tie cell ``_11788__365``, leaves the
@@ -81,6 +83,13 @@ trials, each seen at work in the run:
   over six clusters down the spine and setup at the stride register missed
   by 1.30 ns at the slow corner; here the check's late gates sit in the
   clusters by the north edge (c63, c36, c25, c62, c23).
+
+- A port's old driver would be left with no connection, and sign-off
+  counted the tie cell so left as removed (``cells_removed: 1`` against
+  the goal of 0, in a four-thread pass whose other checks all passed).
+  ``flow/angle_cfar/spare_eco.tcl`` now makes it tie the A input of the
+  nearest spare that the change left idle: ``_11788__365`` ties
+  ``spare_c36_xor2_1_6/A``, 17.3 um away, whose output stays open.
 
 The derivation also starts again, with the solver's inputs added to its
 vectors, when the final solver check tells the edited layout apart
@@ -137,8 +146,12 @@ The hold endpoint is release 1.1's one, ``u_merger.slot_count[128]/SCD``
 from ``scan_in[17]`` at +0.0127 ns, mended with
 ``spare_c20_dlygate4sd1_1_10`` 20.7 um away. After the detailed route four
 gates broke the antenna rule, each now on a spare buffer by its net's
-driver (19.9 to 76.2 um away), and the second round found none. 60 spares
-were used in all. From the edits to the GDS took 634 s.
+driver (19.9 to 146.0 um away), and the second round found none: three of
+them are on nets that only the router moved (``_01457_``, ``net910``,
+``net7109``), one is ``u_cfg_sync.config_hold[37]`` at the far end of
+``fabric_enable``, and one is the change's own ``spare_c62_or2_1_3/A`` on
+``data_word[9]``. With the idle spare that the released tie now ties, 62
+spares were used in all. From the edits to the GDS took 516 s.
 
 The 55 spares of the logic by cluster, with the distance from the cluster
 to the nearest and the farthest of the 34 changed registers:
@@ -218,3 +231,70 @@ Metal3 (2,641), Metal4 (1,308), Metal5 (799) and TopMetal1 (55), and vias
 on Via1 (739), Via2 (2,353), Via3 (1,001), Via4 (737) and TopVia1 (67). No
 Metal1 wire was added; the change needs the masks from Metal1 (for the
 Via1 pads, specification, Spare cells) to TopMetal1.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R9 (release 1.1)
+     - R10 preview
+     - R11 preview
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, slack open
+     - SIGNOFF PASS, 31 checks
+   * - Equivalence
+     - to release 1.1's synthesis
+     - to the patched RTL's synthesis
+     - to the patched RTL's synthesis, 6 of 6 items
+   * - Setup, worst of all modes and corners
+     - +0.096 ns
+     - -2.556 ns
+     - +0.099 ns (``clk``, in the merger, as in release 1.1)
+   * - Setup, ``fclk``, ``func``, slow
+     - 
+     - -2.556 ns at ``ahb_rdata[0]``
+     - +0.310 ns at ``stride[4]`` from ``ahb_wdata[1]`` (flat check)
+   * - Hold, both modes, fast
+     - +0.013 ns
+     - +0.105 ns
+     - +0.105 ns
+   * - Exceptions, endpoints they cover
+     - 16, 6,170
+     - 16, 6,170
+     - 17, 6,187
+   * - Antenna, DRC, LVS
+     - pass
+     - pass
+     - pass
+   * - Cells added, removed, moved, resized
+     - no such goal
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Cell area, power
+     - 364,702 um2, 118.34 mW
+     - 364,702 um2, 118.34 mW
+     - 364,702 um2, 118.34 mW
+
+The run recorded its figures in ``runs/signoff.csv``; its excerpt is
+``runs/excerpts/signoff_r11_preview.txt``. The frozen check held the ports,
+pins, outline, clock tree and base layers exactly, and the electrical check
+found the port buffer at ``ahb_readyout`` and no driver over the fanout of
+8. The worst ``fclk`` path, from ``ahb_wdata[1]`` to ``stride[4]``, goes
+through release 1.1's inverter ``_05763_`` (1.05 ns with 226 fF), six of
+the change's spares in clusters c25, c62, c36 and c23 (3.5 ns), the low
+byte's write select and release 1.1's two select buffers (1.5 ns).
+
+Own checks and hand-off
+-----------------------
+
+See below; filled in from ``make checks-spare-eco`` and ``make
+handoff-spare-eco`` on this run.
+
+Not run, or not met
+-------------------
+
+- This is not the clean release run; that run is recorded separately.

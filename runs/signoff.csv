@@ -22,11 +22,11 @@ angle_cfar_spare_eco,exceptions,17
 angle_cfar_spare_eco,hold_slack_ns,0.105453
 angle_cfar_spare_eco,max_delays_ns,23.142
 angle_cfar_spare_eco,period_ns,7.142
-angle_cfar_spare_eco,power_mw,118.346
-angle_cfar_spare_eco,setup_slack_ns,0.095675
+angle_cfar_spare_eco,power_mw,118.344
+angle_cfar_spare_eco,setup_slack_ns,0.098993
 angle_cfar_spare_eco,synth_cells,9245
 angle_cfar_spare_eco,timed_endpoints,19745
-angle_cfar_spare_eco,wire_length_um,1.79501e+06
+angle_cfar_spare_eco,wire_length_um,1.79499e+06
 cfar_engine,cell_area_um2,432310
 cfar_engine,core_area_um2,969782
 cfar_engine,die_area_um2,1.00468e+06
