@@ -253,9 +253,9 @@ of the four runs that write ``STRIDE`` once (``random`` from three seeds and
 ``make spare-eco-source`` and the sign-off command in the table below).
 
 The error messages of these checks begin with ``zero STRIDE``, ``ID`` or
-``ahb_readyout is``, or name the detections after a refused write. The table gives the sign-off
-runs of the patched copy and, for comparison, of release 1.1, both on
-CPUs 8 to 13.
+``ahb_readyout is``, or name the detections after a refused write. The
+table gives the sign-off runs of the patched copy, on CPUs 0 to 5 for run
+R11 preview, and, for comparison, of release 1.1, on CPUs 8 to 13.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,7 @@ CPUs 8 to 13.
      - 99.4% (513 of 516)
      - 29 of 30
      - 17 of 20
-     - 297 s
+     - 315 s
    * - ``signoff run signoff/angle_cfar.toml -j 6 --out
        build/spare_eco/function_1v1 --only design,bench,coverage,mutants``
        (release 1.1)
@@ -286,7 +286,7 @@ CPUs 8 to 13.
      - 17 of 20
      - 321 s
 
-The 11 runs take 5.9 s of simulation on the patched copy and 7.3 s on
+The 11 runs take 6.0 s of simulation on the patched copy and 7.3 s on
 release 1.1. The three branches not reached are the same in both. The
 patched copy's run keeps release 1.1's four survivors (see Coverage and
 mutants) and has no other; its draw differs from release 1.1's in the
@@ -305,21 +305,27 @@ configuration with ``-D spare_eco=`` release 1.1's final folder (``eco``)
 and ``-D spare_eco_synth=`` its synthesized netlist (``base/1_2_yosys.v``).
 ``eco/bench_1v1_failures.py`` then reads the report and passes only if the
 gate simulation fails and every failing log holds errors of the new checks.
-Run once on CPUs 8 to 13 with ``SIGNOFF_CORES=6`` (53 s), it passed. The
-gate simulation failed in ``registers`` on both netlists from all four
-starts, with 23 errors in each log, all from the new checks. The first is
-``ID: register 018 reads 41430100, expected 41430101``, and the
-next are the refused writes (``zero STRIDE, word write of 0: register 008
-reads 00000000, expected 00001234``). The other 20 items passed. The
-testbench stops after 20 errors, so on release 1.1 it ends before the
-detections after a refused write. In a probe on release 1.1's RTL with a
-copy of the testbench whose error limit was raised, those detections
-requested every row at the base row, as a stride of 0 gives, and sent fewer
-records than the model. The script fails, as it must, on the release build's
-sign-off output, where the gate simulation passes, and on a copy of this
-run's output with the new checks' lines taken out of the logs.
+Run on CPUs 0 to 5 with ``SIGNOFF_CORES=6`` for run R11 preview (49 s), it
+passed. The gate simulation failed in ``registers``, in ``random`` from
+three seeds and in ``reset_fabric``, on both netlists from all four starts
+(10 items, 40 logs), and passed the other 12 items. Every failing log holds
+errors of the new checks alone. In ``registers`` there are 31: the first is
+``ID: register 018 reads 41430100, expected 41430101``, the next are the
+refused writes (``zero STRIDE, word write of 0: register 008 reads
+00000000, expected 00001234``) and the master's ``ahb_readyout is 1,
+expected 0 in the data phase of a STRIDE write`` at each ``STRIDE`` write;
+the run stops on its error limit at 77 us, before the detections after a
+refused write. The four other runs fail once, with the master's error at
+their one ``STRIDE`` write. In a probe on release 1.1's RTL with a copy of
+the R10 preview testbench whose error limit was raised, the detections
+after a refused write requested every row at the base row, as a stride of 0
+gives, and sent fewer records than the model. The script fails, as it
+must, on sign-off's output of the changed top, where the gate simulation
+passes, and on a copy of this run's output with the new checks' lines taken
+out of the logs (both tried again with the checks of the wait state added
+to its patterns).
 
-The patched testbench also passes on the changed layout. In run R10
+The patched testbench also passes on the changed layout. In run R11
 preview, sign-off's gate simulation ran every run on the patched RTL's
 synthesis and on the changed top's final netlist, from three random starts
 and from all ones (gatesim 22 of 22 items), and its equivalence check proved
