@@ -223,14 +223,15 @@ to the nearest and the farthest of the 34 changed registers:
 Nets and masks
 --------------
 
-139 nets were touched by the change: 37 lost a pin and were rerouted, the
-others gained one or are new. The router moved neighbours too, so the
+140 nets were touched by the change (the released tie's new net among
+them), and the antenna round routed 15 nets again. 37 lost a pin and were rerouted,
+the others gained one or are new. The router moved neighbours too, so the
 wiring of 646 nets in the final DEF differs from release 1.1's
-(``scripts/spare_eco_layers.py``). Wire segments changed on Metal2 (3,780),
-Metal3 (2,641), Metal4 (1,308), Metal5 (799) and TopMetal1 (55), and vias
-on Via1 (739), Via2 (2,353), Via3 (1,001), Via4 (737) and TopVia1 (67). No
-Metal1 wire was added; the change needs the masks from Metal1 (for the
-Via1 pads, specification, Spare cells) to TopMetal1.
+(``scripts/spare_eco_layers.py``; sign-off counts 647 rerouted). Wire
+segments changed on Metal2 (3,844), Metal3 (2,611), Metal4 (1,301), Metal5
+(800) and TopMetal1 (55), and vias on Via1 (746), Via2 (2,359), Via3 (968),
+Via4 (734) and TopVia1 (67). No Metal1 wire was added; the change needs the
+masks from Metal1 (for the Via1 pads, specification, Spare cells) to TopMetal1.
 
 Sign-off
 --------
@@ -257,7 +258,7 @@ Sign-off
    * - Setup, ``fclk``, ``func``, slow
      - 
      - -2.556 ns at ``ahb_rdata[0]``
-     - +0.310 ns at ``stride[4]`` from ``ahb_wdata[1]`` (flat check)
+     - +0.322 ns at ``stride[4]`` from ``ahb_wdata[1]`` (flat check)
    * - Hold, both modes, fast
      - +0.013 ns
      - +0.105 ns
@@ -284,17 +285,95 @@ The run recorded its figures in ``runs/signoff.csv``; its excerpt is
 pins, outline, clock tree and base layers exactly, and the electrical check
 found the port buffer at ``ahb_readyout`` and no driver over the fanout of
 8. The worst ``fclk`` path, from ``ahb_wdata[1]`` to ``stride[4]``, goes
-through release 1.1's inverter ``_05763_`` (1.05 ns with 226 fF), six of
-the change's spares in clusters c25, c62, c36 and c23 (3.5 ns), the low
-byte's write select and release 1.1's two select buffers (1.5 ns).
+through release 1.1's inverter ``_05763_`` (1.01 ns with 216 fF), six of
+the change's spares in clusters c25, c62, c36 and c23 (3.6 ns), the low
+byte's write select and release 1.1's two select buffers (1.5 ns), and
+arrives at 14.456 ns (flat check, ``func``, slow).
 
 Own checks and hand-off
 -----------------------
 
-See below; filled in from ``make checks-spare-eco`` and ``make
-handoff-spare-eco`` on this run.
+``make checks-spare-eco CHECKS_CPUS=0-5`` ran every own check on the
+changed top with the unchanged engines, with the changed top's functional
+constraints, and all passed (1,521 s; excerpt
+``runs/excerpts/own_checks_r11_preview.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - R9 (release 1.1)
+     - R10 preview
+     - R11 preview
+   * - Flat setup, ``func``, slow
+     - +0.096 ns
+     - -2.556 ns
+     - +0.099 ns (``fclk``: +0.322 ns)
+   * - Flat setup, ``shift``, slow
+     - +5.443 ns
+     - +5.443 ns
+     - +5.443 ns
+   * - Flat hold, both modes, fast
+     - +0.024 ns (``scan_in[17]``)
+     - +0.055 ns (inside an engine)
+     - +0.055 ns (inside an engine)
+   * - Clock insertion delay
+     - 3.985 ns
+     - 3.988 ns
+     - 3.985 ns
+   * - Clock skew over both levels
+     - 0.231 ns
+     - 0.234 ns
+     - 0.231 ns
+   * - ``clk`` to the engine clock pins
+     - 0.040 ns apart
+     - 0.043 ns apart
+     - 0.040 ns apart
+   * - Top sinks against the engine register mean
+     - -0.105 ns at the earliest
+     - -0.106 ns at the earliest
+     - -0.105 ns at the earliest
+   * - Partition budgets, both modes
+     - 72 met in each
+     - 72 met in each
+     - 72 met in each
+   * - Hold cells, share of standard-cell area
+     - 1.17%
+     - 1.17%
+     - 1.17%
+   * - IR drop, summed over both levels
+     - 
+     - 
+     - 0.102% VDD, 0.115% VSS
+   * - Scan shift, 20 chains, 17,836 flops
+     - pass
+     - pass
+     - pass
+
+The clock tree is frozen, and sign-off found its cells, places and sinks
+unchanged. Of the 353 figures of the clock report, 29 moved by 1 ps from
+release 1.1's build (``build/checks``), as rerouted signal wires beside
+the clock nets change their coupling, and the rows above did not move.
+Every row still passes.
+
+``make handoff-spare-eco`` wrote the changed top's views (GDS, LEF, Liberty
+and SPEF of each corner, netlist, and the SDC files, the changed top's own
+among them) into ``build/handoff_spare_eco`` in 61 s. Its LEF differs from
+release 1.1's in one figure: the diffusion area on ``ahb_readyout``'s pin,
+0.7086 um2 from the spare buffer that now drives it against 0.3927 um2 from
+the tie cell before (``ANTENNADIFFAREA`` on Metal2, and the same in the
+antenna table). Every other line is equal.
+
+The patched testbench on release 1.1's netlists (``make
+spare-eco-bench-1v1``) failed there in the new checks alone, as it must
+(the verification notes give the run), and the proof of the false path
+passed on this run's netlist and failed on its bad input, as it must.
 
 Not run, or not met
 -------------------
 
-- This is not the clean release run; that run is recorded separately.
+- This is not the clean release run.
+- The changed top's fastest ``fclk`` margin, +0.322 ns at the stride
+  register, is the change's own path: six one-drive spares with their
+  wires. It passes, but a later change on these spares has little room on
+  that path.
