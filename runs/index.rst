@@ -11,8 +11,9 @@ each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
 ``e3_engine_resized``, ``t1_top_first_place``, ``t5_top_route``,
 ``r2_top_resized_engine``, ``r3_top_antenna_stall``,
 ``r4_top_split_gates``, ``r5_release``, ``r7_release`` (which also
-covers E7 and R6), ``r9_release`` (which also covers E9 and R8) and
-``r10_spare_eco_preview``; excerpts of reports are in ``excerpts/``.
+covers E7 and R6), ``r9_release`` (which also covers E9 and R8),
+``r10_spare_eco_preview`` and ``r11_spare_eco_preview``; excerpts of
+reports are in ``excerpts/``.
 
 .. list-table::
    :header-rows: 1
@@ -294,4 +295,17 @@ covers E7 and R6), ``r9_release`` (which also covers E9 and R8) and
      - 0
      - 0
      - 364,702 um2; 59 spares wired, 0 cells added, removed, moved or
+       resized
+   * - R11 preview
+     - top
+     - release 1.2's change with a wait state on ``STRIDE`` writes and
+       one proved false path, on R9's database (development build, eight
+       threads), sign-off of the changed top with ``--record``: SIGNOFF
+       PASS
+     - +0.099 (sign-off; ``fclk`` +0.322 flat)
+     - 0
+     - +0.105 (sign-off)
+     - 0
+     - 0
+     - 364,702 um2; 62 spares wired, 0 cells added, removed, moved or
        resized
