@@ -32,24 +32,70 @@ lists nothing for the engine's and the top's configurations. The run is recorded
 [runs/r9_release.rst](runs/r9_release.rst), beside release 1.0's
 ([runs/r7_release.rst](runs/r7_release.rst)).
 
-**Release 1.2, in progress, not declared.** Release 1.2 refuses a `STRIDE`
-write whose merged value is 0 (it sets `param_error` instead), holds the
-data phase of every `STRIDE` write for one wait state, and reads `ID` as
-0x4143_0101 (interface description, Releases). It is a metal-only change on
-release 1.1's routed top, made from the spare cells, with the engine
-unchanged. Its RTL and testbench change is a patch
-(`eco/stride_refusal.patch`) that make applies to a copy, so that release
-1.1 still rebuilds from `rtl/` and `tb/`, and `make spare-eco` derives the
-logic from the patched RTL's synthesis, maps it onto spares and reroutes
-(`signoff/angle_cfar_spare_eco.toml` judges it, with the constraints
-`constraints/angle_cfar_spare_eco_func.sdc`). The first run (R10 preview,
+**Release 1.2, at commit 7bab84c.** Release 1.2 is a metal-only change on
+release 1.1's routed top: the base layers, from the wells to Cont, are
+release 1.1's, every cell is where release 1.1 placed it, none is added,
+removed or resized, and the engine is release 1.1's, unchanged. From a
+fresh clone of that commit with an empty `build/`, one uninterrupted `make
+release` rebuilt release 1.1 unchanged (`make signoff`, the same DEFs as
+release 1.1's at both levels, SIGNOFF PASS at the engine and the top, every
+own check, the hand-off), then made release 1.2's change on release 1.1's
+final top from its spare cells, proved the change's false path, gave
+SIGNOFF PASS on the changed top with the unchanged engine (32 checks, the
+frozen goals of 0 cells added, removed, moved and resized met, equivalence
+to the patched RTL proved), failed the patched testbench on release 1.1's
+netlists in the new checks alone, as it must, passed every own check of the
+changed top and wrote its hand-off, in 10,711 s at eight threads.
+The run is recorded in [runs/r12_release.rst](runs/r12_release.rst), and
+the change, its derivation and its false path in its last preview,
+[runs/r11_spare_eco_preview.rst](runs/r11_spare_eco_preview.rst), which R12
+reproduced exactly. Release 1.0's and 1.1's records stay as they were.
+Later commits change no input of the build but `runs/signoff.csv`, whose
+rows for the changed top now hold R11 preview's figures, which R12 gave
+again. `signoff/pending` lists nothing.
+
+Changed in release 1.2 (interface description, Releases):
+
+- A write to `STRIDE` whose merged value (after the byte lanes) is 0 is
+  ignored as a whole and sets `param_error`, as an illegal `CFAR` write
+  does. `STRIDE`'s reset value stays 1.
+- The data phase of every write to `STRIDE` has one wait state:
+  `ahb_readyout`, a tie in release 1.1, is now driven, and must reach the
+  interconnect's HREADY. A read right after a `STRIDE` write returns the
+  register as the write left it.
+- `ID` reads 0x4143_0101.
+- The changed top's views: GDS, netlist, SPEF and Liberty differ from
+  release 1.1's; its LEF differs only in the diffusion area on
+  `ahb_readyout`'s pin; its functional constraints are
+  `constraints/angle_cfar_spare_eco_func.sdc`, release 1.1's with one false
+  path, proved with Z3 on the changed layout (`make spare-eco-false-path`).
+  The change needs the masks from Metal1 to TopMetal1 with their vias
+  (Metal1 for the Via1 pads on the spares' pins, specification, Spare
+  cells).
+- The top's scan input hold (`scan_in[17]` into chain 17) is mended with a
+  spare delay cell 20.7 um away: +0.013 ns to +0.105 ns at sign-off.
+
+The first run of the change (R10 preview,
 [runs/r10_spare_eco_preview.rst](runs/r10_spare_eco_preview.rst)) had no
 wait state and missed setup by 2.556 ns on the AHB read path, since a read
-in the data phase of a write met the zero check. The wait state keeps every
-read off that check, and one false path, proved with Z3 on the layout
-(`make spare-eco-false-path`), tells the timer so. The second run (R11
-preview, [runs/r11_spare_eco_preview.rst](runs/r11_spare_eco_preview.rst))
-is described there. No clean release run of release 1.2 has been made.
+in the data phase of a write met the zero check.
+
+| Figure of the changed top, with the unchanged engines | Release 1.1 (R9) | Release 1.2 (R12) |
+|---|---|---|
+| Top sign-off | SIGNOFF PASS, 32 checks | **SIGNOFF PASS**, 32 checks, frozen goals met |
+| Sign-off setup, worst of both modes and all corners | +0.096 ns | +0.099 ns |
+| Sign-off setup, `shift`, slow | +5.443 ns | +5.443 ns |
+| Sign-off hold, `func` and `shift`, fast | +0.013 ns | +0.105 ns |
+| Flat setup, `func`, slow (`fclk` worst) | +0.096 ns | +0.099 ns (`fclk` +0.322 ns) |
+| Flat setup, `shift`, slow | +5.443 ns | +5.443 ns |
+| Flat hold, both modes, fast | +0.024 ns | +0.055 ns (inside an engine) |
+| Clock insertion, skew, engine pins apart | 3.985, 0.231, 0.040 ns | 3.985, 0.231, 0.040 ns |
+| Top sinks against the engine register mean | -0.105 to +0.104 ns | -0.105 to +0.104 ns |
+| Hold cells, share of standard-cell area | 1.17% | 1.17% |
+| Cells | 16,157, 928 of them spares | the same cells; 62 spares wired (54 of logic and the port buffer, the hold delay cell, 1 idle spare tied by the released tie, 5 antenna buffers) |
+| Exceptions (endpoints they cover) | 16 (6,170) | 17 (6,187) |
+| Nets rerouted (sign-off) | | 647 |
+| Cell area, power | 364,702 um2, 118.34 mW | 364,702 um2, 118.34 mW |
 
 <img src="doc/images/spare_eco_change.png" alt="changed area of release 1.2" width="240">
 
