@@ -11,17 +11,22 @@ clock it, connect it and close timing around it.
 Views
 -----
 
-The hand-off is release 1.1's. Release 1.2 (``ID`` 0x4143_0101) changes
-only the top's metal and vias on spare cells, and keeps every port, pin,
-the outline and the clock tree. Its GDS, netlist, parasitics and Liberty
-views differ from release 1.1's, and its LEF equals release 1.1's in runs
-R10 preview and R11 preview (``make handoff-spare-eco``). Its functional
-constraints are ``angle_cfar_spare_eco_func.sdc``, which reads release
-1.1's ``angle_cfar_func.sdc`` and adds one false path (the interface
+``make handoff`` writes release 1.1's hand-off. Release 1.2 (``ID``
+0x4143_0101, signed off in run R12) changes only the top's metal and vias
+on spare cells, and keeps every port, pin, the outline and the clock tree.
+Its GDS, netlist, parasitics and Liberty views differ from release 1.1's.
+Its LEF differs in one figure, the diffusion area on ``ahb_readyout``'s
+pin (0.7086 against 0.3927 um2), since a spare buffer drives that port in
+place of the tie cell (runs R11 preview and R12; in R10 preview, which had
+no wait state, the LEF was release 1.1's). Its functional constraints are
+``angle_cfar_spare_eco_func.sdc``, which reads release 1.1's
+``angle_cfar_func.sdc`` and adds one false path (the interface
 description's wait state on a ``STRIDE`` write makes it false). In release
 1.2 ``ahb_readyout`` is no longer constant: connect it to your AHB-Lite
-interconnect's HREADY multiplexer, as the protocol asks. It is not signed
-off yet, so take no view of it.
+interconnect's HREADY multiplexer, as the protocol asks. ``make
+handoff-spare-eco`` writes release 1.2's hand-off into
+``build/handoff_spare_eco``, laid out as below, with the same engine views
+and the changed top's.
 
 ``make handoff`` writes the hand-off of both levels into ``build/handoff/``,
 one folder for each level and one for the reports. The LEF abstract and the

@@ -12,8 +12,8 @@ each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
 ``r2_top_resized_engine``, ``r3_top_antenna_stall``,
 ``r4_top_split_gates``, ``r5_release``, ``r7_release`` (which also
 covers E7 and R6), ``r9_release`` (which also covers E9 and R8),
-``r10_spare_eco_preview`` and ``r11_spare_eco_preview``; excerpts of
-reports are in ``excerpts/``.
+``r10_spare_eco_preview``, ``r11_spare_eco_preview`` and ``r12_release``
+(release 1.2); excerpts of reports are in ``excerpts/``.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +302,19 @@ reports are in ``excerpts/``.
        one proved false path, on R9's database (development build, eight
        threads), sign-off of the changed top with ``--record``: SIGNOFF
        PASS
+     - +0.099 (sign-off; ``fclk`` +0.322 flat)
+     - 0
+     - +0.105 (sign-off)
+     - 0
+     - 0
+     - 364,702 um2; 62 spares wired, 0 cells added, removed, moved or
+       resized
+   * - R12
+     - top
+     - clean ``make release`` of 7bab84c (release 1.2): release 1.1
+       rebuilt unchanged and signed off, the change on its spares, the
+       changed top's sign-off, own checks and hand-off; the changed top
+       equals R11 preview's
      - +0.099 (sign-off; ``fclk`` +0.322 flat)
      - 0
      - +0.105 (sign-off)
