@@ -99,7 +99,7 @@ in the data phase of a write met the zero check.
 
 <img src="doc/images/spare_eco_change.png" alt="changed area of release 1.2" width="240">
 
-Changed since release 1.0 (commit 5a421f5):
+Changed in release 1.1, since release 1.0 (commit 5a421f5):
 
 - Spare cells in the base layers of both levels, 43 clusters in each engine
   and 64 at the top, each with eleven kinds of cell, and a spare flop on the
