@@ -144,8 +144,29 @@ Release 1.0's and release 1.1's records (``runs/r7_release.rst``,
 Not run, or not met
 -------------------
 
-- CI ran on a later commit, whose inputs to the build are those of 7bab84c
-  but ``runs/signoff.csv`` (below): RESULT_CI_LINE
+- The change rewires one cell that is not a spare: the tie cell
+  ``_11788__365``, which drove ``ahb_readyout`` in release 1.1, leaves the
+  port's net for the wait state and now ties an idle spare's input. The
+  cell stays where it was, and sign-off counts no cell added, removed,
+  moved or resized.
+- Gates that a rerouted net left breaking the antenna rule get a spare
+  buffer by their net's driver, not a jumper to a higher layer: the
+  router's jumper repair inserted none (run R10 preview), and no diode may
+  be added. Five such buffers are in the change.
+- The wait state is a change of the interface: release 1.1 had none and
+  held ``ahb_readyout`` at 1. The false path that closes timing holds on a
+  bus that keeps HREADY low while the slave holds HREADYOUT low, as
+  AHB-Lite requires. On a bus that ignored ``ahb_readyout``, a read taken
+  in the data phase of a ``STRIDE`` write would meet an untimed path and
+  could return a wrong value.
+- The change's own ``fclk`` path, from the write data through six one-drive
+  spares to the stride register, passes with +0.322 ns at the slow corner
+  (flat check); a later change on these spares has little room there.
+
+- CI ran on a later commit, d7cbad4, whose inputs to the build are those
+  of 7bab84c but ``runs/signoff.csv`` (below): ``bash .ci/run`` in a fresh
+  clone with an empty HOME, pinned to 14 cores, gave ``8 passed, 0
+  failed`` in 851 s. It was not run on 7bab84c itself.
 - ``runs/signoff.csv`` at 7bab84c held the figures of an earlier pass of
   R11 preview, with four threads and before the released tie cell was
   connected (setup +0.0957 ns); R12 gave +0.0990 ns, within the record
