@@ -16,6 +16,7 @@ include flow/handoff.mk
 include flow/spare_eco_source.mk
 include flow/angle_cfar_spare_eco.mk
 include flow/spare_eco_picture.mk
+include flow/release13.mk
 
 .PHONY: help model check-model bench early-engine early-top floorplan-check ci-flow signoff \
 	signoff-engine signoff-top
