@@ -179,6 +179,165 @@ column says where the test or run stands today.
        ``rst_n`` held 12 ``clk`` cycles. The 26 ns case with 4 cycles fails
        as expected and is not part of the target.
      - passes at the stated lengths; the shorter resets fail
+   * - DR-15
+     - Engine clock pin to latest sink. The release 1.3 tree stage puts
+       the latest sink at 1.608 ns against release 1.1's 1.352 ns on the
+       same placement, 0.256 ns later (the plan says about 0.2 ns). Release
+       1.1 went from 1.352 ns at this step to 1.167 to 1.172 ns in place,
+       a step of about -0.18 ns. The root is now a ``sg13g2_buf_8`` with
+       half the input load, so that step shrinks by about 0.01 ns, and
+       release 1.3 lands near 1.43 to 1.44 ns before routing. That misses
+       the 1.2 ns row by about 0.24 ns and leaves 0.01 to 0.02 ns of the
+       proposed 1.45 ns for routing. Routing will take more than that,
+       because a ``sg13g2_buf_4`` leaf gains 1.27 ps per fF of routed load
+       at the slow corner where a ``sg13g2_buf_16`` gained 0.31 ps. The
+       resizing of the gated leaves alone moved the latest sink by about
+       0.05 ns (trial C1 reads 1.636 ns with derates, 1.558 ns without).
+     - serious
+     - Bring the latency down before moving the row. Do not resize a leaf
+       where the swap makes its sinks later than the latest sink was
+       before the swap, or build the gated subtrees with the leaf buffer
+       so that the tree builder balances the cells that stay. If the row
+       is split again, set it from the routed engine with a stated margin
+       (at least the 0.05 ns that release 1.1's routing moved its spread).
+       Give release 1.3 its own budget file and clock limits, because
+       ``constraints/cfar_engine_budgets.sdc`` and ``CHECKS_CLOCK_LIMITS``
+       also judge release 1.1. A changed row also changes the
+       specification's table and gets its own review.
+     - The own clock report on release 1.3's routed levels (``make
+       checks-lp``), row "clock pin to latest sink" per instance at the
+       slow corner. Early sign: the tree stage's latest sink at most
+       about 1.2 + 0.18 - 0.05 ns, by release 1.1's step.
+     - open
+   * - DR-16
+     - Spread inside the engine. The tree stage reads 0.295 ns before
+       padding and 0.246 ns after three pads (release 1.1: 0.226 and
+       0.165 ns). By leaf type, the gated leaves that drive four registers
+       (``sg13g2_buf_4`` after ``size_clock_leaves``) span 1.362 to
+       1.608 ns on their own, while the free-running leaves of eight span
+       1.459 to 1.542 ns. The same tree before resizing (trial C1) spread
+       0.21 ns without derates, so the resize adds about 0.085 ns. Release
+       1.1's spread grew by 0.023 ns from this step to the routed engine
+       (0.165 to 0.188 ns). With leaves four times as sensitive to load,
+       release 1.3 should grow by 0.02 to 0.06 ns, to 0.27 to 0.31 ns. That
+       misses 0.25 ns and may miss the proposed 0.30 ns.
+     - serious
+     - As for DR-15: resize gated leaves only where the swap keeps their
+       sinks inside the window, or build them with the leaf buffer, and
+       measure the spread again after the swap. Padding cannot help here,
+       because the late edge is set by the resized gated leaves and
+       ``pad_early_sinks`` only delays early sinks.
+     - Engine spread rows of the own clock report on release 1.3. At the
+       tree stage, the ``pad_early_sinks`` line after padding at most
+       0.20 ns.
+     - open
+   * - DR-17
+     - Clock-pin slew at the typical corner (limit 150 ps). The plan counts
+       60 fF per leaf, which holds for clustered leaves within 100 um. The
+       gated and ``fclk`` nets that the tree builder does not cluster keep
+       their sinks hundreds of um apart, and their leaves are now
+       ``sg13g2_buf_4``. In the engine's tree stage,
+       ``clkbuf_2_0__f__12981__clone1`` drives six ``u_sequencer``
+       registers between x 191 and 698 um, 110 fF of wire and 20 fF of
+       pins. It gives 0.157 ns at ``u_sequencer.vertical_size[1]``, and
+       seven more pins read 0.135 to 0.147 ns. The same net read 0.077 ns
+       in release 1.1. In the top trial, 13 pins are over 150 ps:
+       ``clknet_4_0_0_fclk_regs`` (six ``u_cfg_sync`` registers, 190 fF of
+       wire) reads 0.294 ns, where the same registers read 0.094 ns in
+       release 1.1, and ``clknet_4_1_0_fclk_regs`` reads 0.267 ns. These
+       figures are before routing, which adds wire.
+     - serious
+     - Let ``size_clock_leaves.tcl`` swap a leaf only when the net's
+       estimated load (pins plus wire, at the typical corner) keeps the
+       smaller cell under a bound with routing margin. By the kit's
+       typical Liberty, ``sg13g2_buf_4`` reaches 0.114 ns at 100 fF before
+       wire resistance, so the bound is about 80 fF. Keep ``sg13g2_buf_8``
+       above that bound. Cluster the ``fclk`` tree, or keep its leaves at
+       the level size. Drop ``sg13g2_buf_2`` from both buffer lists unless
+       a trial shows where it is wanted.
+     - A typical-corner slew query at every register and SRAM clock pin
+       on both tree stage databases (none over 0.12 ns). Sign-off's clocks
+       and electrical checks at both levels, and the project's own
+       clock-path slew measurement on the final layouts.
+     - open
+   * - DR-18
+     - The top's balance step against the engine pins. In the release 1.3
+       top trial, the top's own latest leaf before balancing reads
+       3.649 ns against 3.444 ns in release 1.1. ``clock_balance.tcl``
+       therefore put one ``CLOCK_DELAY_BUFFER`` (``sg13g2_buf_4``) stage in
+       front of each engine pin, moving the pins from 2.457 to 2.664 ns.
+       Release 1.1's pins rose by 0.13 to 0.17 ns from this step to the
+       routed top after its ECO, which would put these near 2.8 ns against
+       2.7 ns. That stage also drives the engine pin with a ``sg13g2_buf_4``,
+       where the partition budget and the views' 0.04 ns port transition
+       assume the top's ``sg13g2_buf_16``, so the 0.02 ns view agreement
+       (0.011 ns in release 1.1) no longer holds by construction. With
+       release 1.3's views the engine mean should rise by about 0.197 ns
+       (1.261 to 1.458 ns at the tree stage). The target then rises to
+       about 3.71 ns, and the stage should not fire, but only by about
+       0.13 ns. The trial ran against release 1.1's views and also ended
+       with setup at -0.156 ns (``u_desc_queue.desc_ready``) against
+       +0.10 ns in release 1.1, so it shows nothing yet about release 1.3.
+       ``CLOCK_BALANCE_OFFSET`` (-0.02 ns) was set from runs R7 and R8 with
+       ``sg13g2_buf_16`` leaves, and the top's routed leaves will now move
+       further from their estimate.
+     - minor
+     - Insert the lift stage as ``CLOCK_TRUNK_BUFFER`` in front of the
+       engine driver (on the driver's input), so that every engine pin
+       keeps its ``sg13g2_buf_16`` driver. Stop the step with an error when
+       the pins pass 2.7 ns less release 1.1's 0.17 ns growth. Run the top
+       trial again on release 1.3's engine views before the plan is fixed.
+       Set ``CLOCK_BALANCE_OFFSET`` again from the first routed release 1.3
+       top.
+     - The trial's ``clock_balance`` lines: no stage in front of the engine
+       pins. The engine pin, top sink and view agreement rows of the own
+       clock report at every corner.
+     - open
+   * - DR-19
+     - SRAM clock pins hung on ``sg13g2_buf_4`` leaves. ``hang_macro_clocks``
+       and ``hang_sram_clocks`` count pins, not load. The engine hangs
+       ``u_spec1`` A_CLK 248 um from its leaf driver and both pins of
+       ``u_hsum`` on one leaf (111 and 82 um). The top trial hangs
+       ``u_rob0`` and ``u_rob1`` on the same leaf
+       (``clknet_4_15__leaf_clock_top3_regs``, 257 and 161 um), where
+       release 1.1 used two ``sg13g2_buf_16`` leaves. About 35 fF of extra
+       wire makes a ``sg13g2_buf_4`` leaf about 0.045 ns later at the slow
+       corner, against 0.011 ns on ``sg13g2_buf_16``. The SRAM and that
+       leaf's registers then move to the late edge of the spread (DR-16),
+       and the SRAM inputs lose hold. Release 1.1 already missed SRAM
+       address hold by 8 ps with a 0.08 ns margin in the engine. The top
+       gives its SRAM clock pins 0.1 ns of hold uncertainty, and the engine
+       gives them none.
+     - minor
+     - Give each macro clock pin a leaf of its own that carries no other
+       macro pin, and size that leaf for its load (``sg13g2_buf_8`` beyond
+       about 100 um). Add an SRAM hold uncertainty in the engine's repair
+       after the tree, as the top has.
+     - SRAM group rows of the own clock report. Engine and top sign-off
+       hold at the SRAM inputs at the fast corner. The slew query of
+       DR-17 at the SRAM clock pins.
+     - open
+   * - DR-20
+     - Power arithmetic of the block. The engine's estimate at the tree
+       stage is 19.2 mW (clock group 4.56 mW) against 20.8 mW. The same
+       estimate read 24.6 mW on release 1.1's tree against sign-off's
+       24.41 mW, so the engine holds with about 1.6 mW to spare. No
+       release 1.3 top estimate exists, although the trial database is
+       there. With the top at release 1.1's 20.68 mW, the block is 4 x 19.2
+       + 20.68 = 97.5 mW against 100.0 mW. The fixes of DR-15 to DR-17 cost
+       power. Without the leaf resize (trial C1, 19.6 mW) the block is
+       99.1 mW. With ``sg13g2_buf_8`` throughout (C11, 20.6 mW) it is
+       103.1 mW. At the engine's own limit of 20.8 mW, the block needs a
+       top of at most 16.8 mW. The block limit binds before the engine's.
+     - minor
+     - Estimate the release 1.3 top on its tree stage database with
+       ``scripts/clock_power_estimate.tcl``, as was done for release 1.1
+       (20.6 mW against 20.68 mW). State in the plan the top's power that
+       the block limit leaves, and price each fix of DR-15 to DR-17 in mW
+       at both levels.
+     - The clock power estimate on both release 1.3 tree stage databases.
+       Sign-off's ``power_mw`` goals at both levels.
+     - open
 
 Changes since the review
 ------------------------

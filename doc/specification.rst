@@ -189,7 +189,8 @@ port, and so are the near ones.
    * - ``clk`` port to each engine's clock pin
      - 2.7 ns, the four pins within 0.1 ns of each other
    * - engine clock pin to its registers and SRAMs
-     - 1.2 ns to the latest, spread at most 0.25 ns
+     - 1.45 ns to the latest from release 1.3 (1.2 ns up to release 1.2),
+       spread at most 0.25 ns
    * - ``clk`` port to every top register and SRAM clock pin
      - within 0.15 ns of the mean engine register arrival (about 3.6 ns)
 
@@ -197,7 +198,7 @@ The worst spread between any two sinks of the core domain is then
 0.1 + 0.25 = 0.35 ns inside the engines, and the top's sinks lie within
 0.15 ns of a mean that sits inside that spread, so the skew stays under
 0.5 ns against the 0.6 ns limit. The largest insertion delay is about
-2.7 + 1.2 = 3.9 ns against 5.1 ns. SRAM clock pins are balanced with the
+2.7 + 1.45 = 4.15 ns against 5.1 ns (2.7 + 1.2 = 3.9 ns up to release 1.2). SRAM clock pins are balanced with the
 registers and never hang on a separate macro tree.
 
 Two steps keep the sinks inside these windows where the tree builder alone
@@ -220,8 +221,22 @@ front of the earlier half to bring the pins together. That puts the pins at
 row and both limits, because the insertion delay and the skew follow from
 the top's sinks and the engine's own spread, not from where the pins lie.
 
+Release 1.3 builds both trees for power, with ``sg13g2_buf_8`` levels and
+``sg13g2_buf_4`` leaves where release 1.1 used ``sg13g2_buf_16`` throughout
+(runs/clock_power_plan_1v3.rst). Each stage is slower, and in run R13
+preview the routed engine's latest register came 1.398 ns after its clock
+pin (mean 1.247 ns, spread 0.238 ns), against 1.173 ns in release 1.1. The
+row from the engine's pin to its latest sink was therefore split again at
+1.45 ns for release 1.3, which leaves 0.05 ns for the step from one routed
+engine to the next. The engine pin's 2.7 ns, the spread and the top's
+window stay, so the skew bound above holds, and the insertion delay rises
+to at most 4.15 ns. Release 1.3's checks read the row from
+``constraints/cfar_engine_lp_budgets.sdc``, and release 1.1's from
+``constraints/cfar_engine_budgets.sdc``.
+
 Every engine instance has the same clock-latency budget, because one
-partition constraint set serves all four. The budget is 1.2 ns from the
+partition constraint set serves all four. The budget is 1.2 ns (1.45 ns
+from release 1.3) from the
 engine's ``clk`` pin to its latest register or SRAM clock pin, at the slow
 corner with extracted parasitics and without derates, with ``clk`` driven
 by the top's ``sg13g2_buf_16``, which gives the engine's first clock buffers

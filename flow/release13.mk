@@ -30,7 +30,10 @@ LP_TOP_SIGNOFF = $(BUILD)/signoff/angle_cfar_lp
 LP_TOP_ENGINE_VIEWS = $(abspath $(LP_ENGINE_WORK))/views
 LP_TOP_ENGINE_GDS = $(abspath $(LP_ENGINE_WORK))/results/ihp-sg13g2/cfar_engine/eco/6_final.gds
 LP_TOP_RTL = $(patsubst $(TOP_ROOT)/rtl/%,$(abspath $(SPARE_ECO_SOURCE))/rtl/%,$(TOP_RTL))
-LP_TOP_CTS_INPUTS = $(TOP_CTS_INPUTS) $(addprefix $(TOP_ROOT)/flow/angle_cfar_lp/,clock_trunk.tcl post_cts.tcl) \
+# The top's list names its own stamp folder and the engine's views, so
+# both are moved to release 1.3's before the list goes to the sub-make
+LP_TOP_CTS_INPUTS = $(subst $(TOP_STAMPS)/,$(LP_TOP_WORK)/stamps/,$(subst $(TOP_ENGINE_VIEWS)/,$(LP_TOP_ENGINE_VIEWS)/,\
+  $(TOP_CTS_INPUTS))) $(addprefix $(TOP_ROOT)/flow/angle_cfar_lp/,clock_trunk.tcl post_cts.tcl) \
   $(TOP_FLOW_HOOKS)/size_clock_leaves.tcl
 LP_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(LP_TOP_WORK) TOP_CONFIG=$(LP_TOP_CONFIG) \
   TOP_ENGINE_VIEWS=$(LP_TOP_ENGINE_VIEWS) TOP_ENGINE_GDS=$(LP_TOP_ENGINE_GDS) TOP_RTL="$(LP_TOP_RTL)" \
@@ -43,7 +46,6 @@ top-lp-synth: spare-eco-source
 	$(LP_TOP_MAKE) top-synth
 top-lp-%: top-lp-synth
 	$(LP_TOP_MAKE) top-$*
-include flow/release13_checks.mk
 
 # The top's clock window ECO as release 1.1 runs it, with the extraction
 # taken from release 1.3's sign-off configuration
@@ -97,8 +99,8 @@ release13:
 	$(MAKE) --no-print-directory signoff-engine-lp || failed="$$failed signoff-engine-lp"; \
 	$(MAKE) --no-print-directory signoff-top-lp || failed="$$failed signoff-top-lp"; \
 	$(MAKE) --no-print-directory checks-lp || failed="$$failed checks-lp"; \
-	$(MAKE) --no-print-directory checks-bad-lp || failed="$$failed checks-bad-lp"; \
 	$(MAKE) --no-print-directory handoff-lp || failed="$$failed handoff-lp"; \
+	$(MAKE) --no-print-directory checks-bad-lp || failed="$$failed checks-bad-lp"; \
 	for level in cfar_engine_lp angle_cfar_lp; do \
 	  test "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 || failed="$$failed signoff-$$level"; \
 	done; \
@@ -106,7 +108,9 @@ release13:
 	echo "release13: PASS, both levels of release 1.3 signed off, every own check passed, hand-off written"
 
 # CI: release 1.3's engine through placement, its views from the placed
-# engine, the top's synthesis, and sign-off's early checks on both
+# engine, the top's synthesis, and sign-off's early checks on both. The
+# patched sources are made beforehand, since CI's benches read them while
+# this runs.
 LP_ENGINE_RESULTS = $(LP_ENGINE_WORK)/results/ihp-sg13g2/cfar_engine/base
 LP_TOP_RESULTS = $(LP_TOP_WORK)/results/ihp-sg13g2/angle_cfar/base
 .PHONY: ci-flow-lp
@@ -115,6 +119,10 @@ ci-flow-lp:
 	signoff run signoff/cfar_engine_lp.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early/cfar_engine_lp \
 	  --early $(LP_ENGINE_RESULTS)/3_place.odb
 	$(LP_ENGINE_MAKE) engine-abstract ENGINE_ABSTRACT_SOURCE=3_place
-	$(MAKE) --no-print-directory top-lp-synth
+	@test -f $(SPARE_ECO_SOURCE)/design.json || { echo "ci-flow-lp: run make spare-eco-source first"; exit 1; }
+	$(LP_TOP_MAKE) top-synth
 	signoff run signoff/angle_cfar_lp.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early/angle_cfar_lp \
 	  --early $(LP_TOP_RESULTS)/1_2_yosys.v
+
+include flow/release13_checks.mk
+include flow/stamps_1v1.mk

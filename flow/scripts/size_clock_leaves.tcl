@@ -5,7 +5,10 @@
 # its pins a slow edge. Each leaf whose latest pin slew on the placement
 # estimate exceeds CLOCK_LEAF_SLEW takes the next size of CLOCK_LEAF_SIZES
 # until it meets it. Leaves are only ever made larger, so that the tree
-# builder's balance stays where the slew allows.
+# builder's balance stays where the slew allows. A leaf still too slow at
+# the largest size is moved among its loads, and if that is not enough its
+# loads are split in two by place, each half with its own copy of the leaf
+# among them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set sizes $::env(CLOCK_LEAF_SIZES)
@@ -68,5 +71,87 @@ foreach inst $leaves {
   }
   set worst [expr { max($worst, $slew) }]
 }
-puts [format "size_clock_leaves: %d leaves, %d steps up, latest pin slew %.3f ns against %.3f ns" \
-  [llength $leaves] $resized $worst $limit]
+
+# Put a leaf at the centre of its loads
+proc ::center_leaf { inst } {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  $inst setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+  $inst setPlacementStatus PLACED
+}
+
+# Split a leaf's loads along the longer side and give the second half a copy
+proc ::split_leaf { inst } {
+  set block [ord::get_db_block]
+  set net [[$inst findITerm X] getNet]
+  set placed {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend placed [list $iterm $x $y]
+    }
+  }
+  set xs [lmap entry $placed { lindex $entry 1 }]
+  set ys [lmap entry $placed { lindex $entry 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set placed [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $placed]
+  set moved [lrange $placed [expr { [llength $placed] / 2 }] end]
+  set index 1
+  while { [$block findInst "[$inst getName]_slew$index"] ne "NULL" } {
+    incr index
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_slew$index"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_slew$index"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  foreach entry $moved {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  ::center_leaf $inst
+  ::center_leaf $copy
+  return $copy
+}
+
+# Move, then split, each leaf that is still too slow
+set moves 0
+set splits 0
+set worst 0.0
+set centred {}
+set queue $leaves
+while { [llength $queue] } {
+  set inst [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set loads [expr { [llength [[[$inst findITerm X] getNet] getITerms]] - 1 }]
+  if { [::leaf_slew $inst] <= $limit } {
+    set worst [expr { max($worst, [::leaf_slew $inst]) }]
+  } elseif { [lsearch -exact $centred [$inst getName]] < 0 } {
+    ::center_leaf $inst
+    lappend centred [$inst getName]
+    estimate_parasitics -placement
+    lappend queue $inst
+    incr moves
+  } elseif { $loads >= 2 } {
+    set copy [::split_leaf $inst]
+    lappend centred [$copy getName]
+    estimate_parasitics -placement
+    lappend queue $inst $copy
+    incr splits
+  } else {
+    set worst [expr { max($worst, [::leaf_slew $inst]) }]
+  }
+}
+puts [format "size_clock_leaves: %d leaves, %d steps up, %d moved, %d split, latest pin slew %.3f ns against %.3f ns" \
+  [llength $leaves] $resized $moves $splits $worst $limit]
