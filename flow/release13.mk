@@ -10,6 +10,24 @@ LP_ENGINE_SIGNOFF = $(BUILD)/signoff/cfar_engine_lp
 LP_ENGINE_MAKE = $(MAKE) --no-print-directory ENGINE_WORK=$(LP_ENGINE_WORK) ENGINE_CONFIG=$(LP_ENGINE_CONFIG) \
   ENGINE_CTS_INPUTS="$(LP_ENGINE_CTS_INPUTS)"
 
+# Release 1.1's footprint of each level as a database for the frozen check.
+# The committed footprints hold the outline, rows, macros and pins of
+# release 1.1's final layouts, and the core area, which a DEF cannot state.
+LP_FROZEN = $(BUILD)/frozen
+LP_PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef)
+LP_SRAM_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+.PHONY: lp-frozen-engine lp-frozen-top
+lp-frozen-engine:
+	openroad -python -no_splash -exit scripts/frozen_start_odb.py --def signoff/start/cfar_engine_1v1.def \
+	  --lef $(LP_PLATFORM_LEFS) $(addprefix $(LP_SRAM_LEFS)/,RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	    RM_IHPSG13_2P_256x32_c2_bm_bist.lef) --out $(LP_FROZEN)/cfar_engine_1v1.odb
+
+lp-frozen-top:
+	openroad -python -no_splash -exit scripts/frozen_start_odb.py --def signoff/start/angle_cfar_1v1.def \
+	  --lef $(LP_PLATFORM_LEFS) $(addprefix $(LP_SRAM_LEFS)/,RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	    RM_IHPSG13_1P_256x64_c2_bm_bist.lef) $(LP_TOP_ENGINE_VIEWS)/cfar_engine.lef \
+	  --out $(LP_FROZEN)/angle_cfar_1v1.odb
+
 .PHONY: signoff-engine-lp
 engine-lp-%:
 	$(LP_ENGINE_MAKE) engine-$*
@@ -18,6 +36,7 @@ engine-lp-%:
 signoff-engine-lp:
 	$(LP_ENGINE_MAKE) engine-final
 	$(LP_ENGINE_MAKE) engine-eco
+	$(MAKE) --no-print-directory lp-frozen-engine
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/cfar_engine_lp.toml -j $(SIGNOFF_CORES) --out $(LP_ENGINE_SIGNOFF); \
 	  echo $$? > $(SIGNOFF_STATUS)/cfar_engine_lp
@@ -35,9 +54,11 @@ LP_TOP_RTL = $(patsubst $(TOP_ROOT)/rtl/%,$(abspath $(SPARE_ECO_SOURCE))/rtl/%,$
 LP_TOP_CTS_INPUTS = $(subst $(TOP_STAMPS)/,$(LP_TOP_WORK)/stamps/,$(subst $(TOP_ENGINE_VIEWS)/,$(LP_TOP_ENGINE_VIEWS)/,\
   $(TOP_CTS_INPUTS))) $(addprefix $(TOP_ROOT)/flow/angle_cfar_lp/,clock_trunk.tcl post_cts.tcl) \
   $(TOP_FLOW_HOOKS)/size_clock_leaves.tcl
+LP_TOP_FLOORPLAN_INPUTS = $(subst $(TOP_STAMPS)/,$(LP_TOP_WORK)/stamps/,$(subst $(TOP_ENGINE_VIEWS)/,$(LP_TOP_ENGINE_VIEWS)/,\
+  $(TOP_FLOORPLAN_INPUTS))) $(TOP_ROOT)/flow/angle_cfar_lp/pins.tcl $(TOP_ROOT)/signoff/start/angle_cfar_1v1.def
 LP_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(LP_TOP_WORK) TOP_CONFIG=$(LP_TOP_CONFIG) \
   TOP_ENGINE_VIEWS=$(LP_TOP_ENGINE_VIEWS) TOP_ENGINE_GDS=$(LP_TOP_ENGINE_GDS) TOP_RTL="$(LP_TOP_RTL)" \
-  TOP_CTS_INPUTS="$(LP_TOP_CTS_INPUTS)"
+  TOP_FLOORPLAN_INPUTS="$(LP_TOP_FLOORPLAN_INPUTS)" TOP_CTS_INPUTS="$(LP_TOP_CTS_INPUTS)"
 LP_TOP_ECO_RESULTS = $(LP_TOP_WORK)/results/ihp-sg13g2/angle_cfar/eco
 LP_ENGINE_ECO_RESULTS = $(LP_ENGINE_WORK)/results/ihp-sg13g2/cfar_engine/eco
 
@@ -48,7 +69,8 @@ top-lp-%: top-lp-synth
 	$(LP_TOP_MAKE) top-$*
 
 # The top's clock window ECO as release 1.1 runs it, with the extraction
-# taken from release 1.3's sign-off configuration
+# taken from release 1.3's sign-off configuration and a setup repair on it
+LP_TOP_ECO_SETUP_MARGIN ?= 0.05
 .PHONY: top-lp-eco top-lp-eco-run
 top-lp-eco: top-lp-final
 	$(LP_TOP_MAKE) top-lp-eco-run
@@ -67,8 +89,9 @@ top-lp-eco-run:
 	  --out $(TOP_ECO_DIR)/extracted
 	test -f $(TOP_ECO_DIR)/extracted/parasitics/slow_1p08V_125C.spef
 
-	@echo "top-lp-eco: move late clock gates, reroute, fill"
-	$(TOP_ECO_ORFS) run CORNERS=slow RUN_SCRIPT=$(TOP_OWN_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=eco \
+	@echo "top-lp-eco: move late clock gates, repair setup, reroute, fill"
+	$(TOP_ECO_ORFS) run CORNERS=slow RUN_SCRIPT=$(TOP_ROOT)/flow/angle_cfar_lp/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SETUP_MARGIN=$(LP_TOP_ECO_SETUP_MARGIN) \
 	  ECO_START=$(abspath $(TOP_ECO_DIR)/start.odb) ECO_SDC=$(abspath $(TOP_ECO_DIR)/start.sdc) \
 	  ECO_SPEF=$(abspath $(TOP_ECO_DIR)/start.spef) \
 	  ECO_EXTRACTED_SPEF=$(abspath $(TOP_ECO_DIR)/extracted/parasitics/slow_1p08V_125C.spef) \
@@ -87,6 +110,7 @@ top-lp-eco-run:
 .PHONY: signoff-top-lp release13
 signoff-top-lp:
 	$(MAKE) --no-print-directory top-lp-eco
+	$(MAKE) --no-print-directory lp-frozen-top
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/angle_cfar_lp.toml -j $(SIGNOFF_CORES) --out $(LP_TOP_SIGNOFF); \
 	  echo $$? > $(SIGNOFF_STATUS)/angle_cfar_lp

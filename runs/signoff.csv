@@ -13,6 +13,20 @@ angle_cfar,setup_slack_ns,0.096496
 angle_cfar,synth_cells,9204
 angle_cfar,timed_endpoints,19743
 angle_cfar,wire_length_um,1.77491e+06
+angle_cfar_lp,bench_cycles_per_cell,256.2
+angle_cfar_lp,cell_area_um2,339848
+angle_cfar_lp,core_area_um2,5.50669e+06
+angle_cfar_lp,die_area_um2,5.61073e+06
+angle_cfar_lp,excepted_endpoints,6208
+angle_cfar_lp,exceptions,16
+angle_cfar_lp,hold_slack_ns,0.04378
+angle_cfar_lp,max_delays_ns,23.142
+angle_cfar_lp,period_ns,7.142
+angle_cfar_lp,power_mw,93.9592
+angle_cfar_lp,setup_slack_ns,0.062317
+angle_cfar_lp,synth_cells,9245
+angle_cfar_lp,timed_endpoints,19766
+angle_cfar_lp,wire_length_um,1.80176e+06
 angle_cfar_spare_eco,bench_cycles_per_cell,256.2
 angle_cfar_spare_eco,cell_area_um2,364702
 angle_cfar_spare_eco,core_area_um2,5.50669e+06
@@ -39,3 +53,15 @@ cfar_engine,setup_slack_ns,0.147947
 cfar_engine,synth_cells,17281
 cfar_engine,timed_endpoints,22824
 cfar_engine,wire_length_um,988852
+cfar_engine_lp,cell_area_um2,412409
+cfar_engine_lp,core_area_um2,969782
+cfar_engine_lp,die_area_um2,1.00468e+06
+cfar_engine_lp,excepted_endpoints,0
+cfar_engine_lp,exceptions,4
+cfar_engine_lp,hold_slack_ns,0.046058
+cfar_engine_lp,period_ns,7.142
+cfar_engine_lp,power_mw,19.4811
+cfar_engine_lp,setup_slack_ns,0.16931
+cfar_engine_lp,synth_cells,17281
+cfar_engine_lp,timed_endpoints,22824
+cfar_engine_lp,wire_length_um,981670

@@ -15,9 +15,10 @@ odb = "$top_eco/6_final.odb"
 gds = "$top_eco/6_final.gds"
 
 # Release 1.1's footprint: its final layout's outline, rows, macros and
-# pins, cut from its final DEF by scripts/frozen_start.py
+# pins, cut from its final DEF by scripts/frozen_start.py, made a database
+# with its core area by make lp-frozen-top
 [frozen]
-start = "signoff/start/angle_cfar_1v1.def"
+start = "build/frozen/angle_cfar_1v1.odb"
 keep = ["ports", "pins", "outline"]
 reason = "release 1.3 builds the top again from synthesis with a new clock tree, in release 1.1's footprint"
 

@@ -12,9 +12,10 @@ odb = "$engine/eco/6_final.odb"
 gds = "$engine/eco/6_final.gds"
 
 # Release 1.1's footprint: its final layout's outline, rows, SRAMs and pins,
-# cut from its final DEF by scripts/frozen_start.py
+# cut from its final DEF by scripts/frozen_start.py, made a database with
+# its core area by make lp-frozen-engine
 [frozen]
-start = "signoff/start/cfar_engine_1v1.def"
+start = "build/frozen/cfar_engine_1v1.odb"
 keep = ["ports", "pins", "outline"]
 reason = "release 1.3 builds the engine again from synthesis with a new clock tree, in release 1.1's footprint"
 

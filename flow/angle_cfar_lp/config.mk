@@ -57,7 +57,9 @@ export SYNTH_KEEP_CELLS = *u_core_rst*released* *u_engine_rst*released*
 export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
 -include $(FLOORPLAN_DIR)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
-export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
+# Pins where release 1.1's final layout has them
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/angle_cfar_lp/pins.tcl
+export FROZEN_START_DEF = $(PROJECT_DIR)/signoff/start/angle_cfar_1v1.def
 export MACRO_PLACE_HALO = 10 10
 export MACRO_KEEPOUT = $(MACRO_PLACE_HALO)
 export MACRO_ORIENTATIONS = R0 R90 R270
