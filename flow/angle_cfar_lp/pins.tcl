@@ -42,4 +42,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 if { $placed != $signal_ports } {
   error "pins: release 1.1 places $placed pins, the netlist has $signal_ports signal ports"
 }
-puts "pins: $placed pins where release 1.1 has them"
+# Clear the regions, since the pin placer runs again at placement: it
+# keeps the fixed pins, and with regions over fixed pins it stops
+clear_io_pin_constraints
+puts "pins: $placed pins where release 1.1 has them, fixed"
