@@ -327,6 +327,12 @@ release 1.1. Your interconnect must return ``ahb_readyout`` to ``ahb_ready``
 as AHB-Lite requires. Apart from the wait state and the refusal, a write to
 ``STRIDE`` behaves the same in both releases.
 
+Release 1.3 has release 1.2's registers, wait state and function, and
+reads ``ID`` 0x4143_0101 as release 1.2 does, so software cannot tell the
+two apart, and has no need to. It is a new layout of both levels in release
+1.1's footprint, with clock trees built for power, and draws less power
+(integration notes, Views).
+
 Moving the registers between clocks
 -----------------------------------
 

@@ -362,6 +362,22 @@ stand behind it:
   through the pins, 17 reached without the assumption, and ``ahb_rdata[0]``
   reached through ``_09186_/A``.
 
+Release 1.3 testbench
+---------------------
+
+Release 1.3 is release 1.2's function, so it has no testbench of its own.
+The engine's configuration, ``signoff/cfar_engine_lp.toml``, names the
+engine's design file and testbench (``designs/cfar_engine.json``), and the
+top's, ``signoff/angle_cfar_lp.toml``, names release 1.2's patched design
+file and testbench in ``build/spare_eco/source``. The testbench, the test
+vectors and release 1.2's patch are locked, so the power that sign-off
+reads comes from the same workload as release 1.1's and 1.2's. CI runs the
+testbenches, coverage and mutants once, under the engine's and release
+1.2's configurations, and only ``lock`` and ``design`` under release 1.3's.
+Sign-off's gate simulation runs the patched testbench on release 1.3's
+netlists, and its equivalence check compares them with the synthesis of
+the patched RTL.
+
 Own sign-off checks
 -------------------
 

@@ -6,14 +6,16 @@ setup and the fast corner for hold, from the flow's own reports unless the
 row says sign-off. Records of the runs are beside this file.
 
 The RTL is frozen at commit 5551111. Runs E5 and R2 and all later ones use
-it. ``signoff.csv`` holds the figures of the last recorded sign-off run of
+it, release 1.2's and 1.3's with the locked patch applied to a copy. ``signoff.csv`` holds the figures of the last recorded sign-off run of
 each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
 ``e3_engine_resized``, ``t1_top_first_place``, ``t5_top_route``,
 ``r2_top_resized_engine``, ``r3_top_antenna_stall``,
 ``r4_top_split_gates``, ``r5_release``, ``r7_release`` (which also
 covers E7 and R6), ``r9_release`` (which also covers E9 and R8),
 ``r10_spare_eco_preview``, ``r11_spare_eco_preview`` and ``r12_release``
-(release 1.2); excerpts of reports are in ``excerpts/``.
+(release 1.2), ``clock_power_1v1``, ``clock_power_plan_1v3`` (which covers
+the trials C0 to C11), ``r13_preview`` and ``r14_release`` (release 1.3);
+excerpts of reports are in ``excerpts/``.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +324,36 @@ covers E7 and R6), ``r9_release`` (which also covers E9 and R8),
      - 0
      - 364,702 um2; 62 spares wired, 0 cells added, removed, moved or
        resized
+   * - C0 to C11
+     - engine
+     - clock tree stage trials on release 1.1's placed engine (scratch
+       folders): tree buffer sizes and gate group sizes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - clock group 9.91 mW (C0) to 4.21 mW (C9) in the estimate; C1
+       chosen, 5.01 mW
+   * - R13 preview
+     - engine
+     - release 1.3's engine from synthesis with the power-sized tree
+       (development build, eight threads), sign-off with ``--record``:
+       SIGNOFF PASS, 19.48 mW
+     - +0.169 (sign-off)
+     - 0
+     - +0.046 (sign-off)
+     - 0
+     - 0
+     - 412,409 um2; clock 4.89 mW against 9.78 mW
+   * - R13 preview
+     - top
+     - release 1.3's top from the patched RTL, first run: pins moved by the
+       pin placer, frozen check failed on pins and on the core of a DEF
+       start; sign-off figures recorded with ``--record --only``: 93.96 mW
+     - +0.062 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - 339,848 um2; clock 8.45 mW against 13.09 mW

@@ -14,19 +14,19 @@ angle_cfar,synth_cells,9204
 angle_cfar,timed_endpoints,19743
 angle_cfar,wire_length_um,1.77491e+06
 angle_cfar_lp,bench_cycles_per_cell,256.2
-angle_cfar_lp,cell_area_um2,339848
+angle_cfar_lp,cell_area_um2,340733
 angle_cfar_lp,core_area_um2,5.50669e+06
 angle_cfar_lp,die_area_um2,5.61073e+06
-angle_cfar_lp,excepted_endpoints,6208
+angle_cfar_lp,excepted_endpoints,6230
 angle_cfar_lp,exceptions,16
-angle_cfar_lp,hold_slack_ns,0.04378
+angle_cfar_lp,hold_slack_ns,0.054581
 angle_cfar_lp,max_delays_ns,23.142
 angle_cfar_lp,period_ns,7.142
-angle_cfar_lp,power_mw,93.9592
-angle_cfar_lp,setup_slack_ns,0.062317
+angle_cfar_lp,power_mw,93.8203
+angle_cfar_lp,setup_slack_ns,0.144098
 angle_cfar_lp,synth_cells,9245
-angle_cfar_lp,timed_endpoints,19766
-angle_cfar_lp,wire_length_um,1.80176e+06
+angle_cfar_lp,timed_endpoints,19805
+angle_cfar_lp,wire_length_um,1.79134e+06
 angle_cfar_spare_eco,bench_cycles_per_cell,256.2
 angle_cfar_spare_eco,cell_area_um2,364702
 angle_cfar_spare_eco,core_area_um2,5.50669e+06

@@ -236,6 +236,12 @@ it with `sg13g2_buf_16`. The budget is stated and judged in place
 | `make spare-eco-false-path` | the Z3 proof of the changed top's one false path on its netlist, and its failure on a true path |
 | `make checks-spare-eco`, `make handoff-spare-eco`, `make spare-eco-picture` | the own checks, the hand-off and the picture of the changed top |
 | `make release` | `make signoff`, then release 1.2's change, its false path's proof, its sign-off, the patched testbench on release 1.1, its own checks and hand-off |
+| `make release13` | release 1.3 from a clean checkout: both levels from synthesis with their power-sized clock trees (`signoff-engine-lp`, `signoff-top-lp`), their sign-off, every own check (`checks-lp`, `checks-bad-lp`) and the hand-off (`handoff-lp`); release 1.1 and 1.2 are not rebuilt |
+| `make engine-lp-STAGE`, `make top-lp-STAGE`, `make top-lp-eco` | one flow stage of release 1.3's engine or top, in `build/cfar_engine_lp` and `build/angle_cfar_lp` |
+| `make lp-frozen-engine`, `make lp-frozen-top` | release 1.1's footprint of each level (`signoff/start/`) as the database that release 1.3's frozen check starts from |
+| `make handoff-compare-lp` | release 1.3's hand-off against release 1.2's, from a build that holds both (`LP_COMPARE_BUILD`); fails if a LEF's size, pins or pin shapes differ |
+| `make clock-power-lp`, `make clock-pictures-lp` | release 1.3's clock power by cell, stage and gating, and the clock tree and placement pictures of both levels |
+| `make stamps-1v1 STAMPS_1V1_REFERENCE=DIR` | release 1.1's stage inputs in the checkout against the input stamps of a release build, without building anything |
 | `bash .ci/run` | what CI runs |
 
 The test command is `bash .ci/run`. It runs `signoff run --only
@@ -243,7 +249,12 @@ lock,design,bench,coverage,mutants` on the top, on release 1.2's patched
 copy of the top and on the engine, each with its own testbench,
 the reference model's self-check, the register crossing reset bench with its
 broken copies, the engine's flow through placement with its floorplan and
-scan check, and sign-off's early checks on both levels.
+scan check, and sign-off's early checks on both levels. Release 1.3's
+configurations name the same design files and testbenches as the engine's
+and release 1.2's, which CI runs in full, so CI runs only `lock` and
+`design` on them, then release 1.3's engine through placement, its views,
+the top's synthesis and sign-off's early checks on both (`make
+ci-flow-lp`).
 
 ## Layout of the repository
 
@@ -255,7 +266,7 @@ scan check, and sign-off's early checks on both levels.
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings, floorplan generators, power grids and hook scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, locked limits, pending items |
+| `signoff/` | sign-off configurations, locked limits, pending items, and release 1.1's footprints (`start/`) that release 1.3 keeps |
 | `eco/` | release 1.2's patch of the RTL and testbench, and its helpers |
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `runs/` | table of runs and a record of each |
