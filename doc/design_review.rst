@@ -301,8 +301,11 @@ column says where the test or run stands today.
      - The trial's ``clock_balance`` lines: no stage in front of the engine
        pins. The engine pin, top sink and view agreement rows of the own
        clock report at every corner.
-     - passes in run R13 preview: with release 1.3's views the balance
-       step put no stage in front of the engine pins
+     - open: in run R13 preview the balance step put no stage in front of
+       the engine pins, but the routed top's gated sinks on the northmost
+       tap came out up to 0.253 ns after the engine register mean against
+       0.15 ns (own clock report), after the balance step had delayed that
+       tap's root by two stages
    * - DR-19
      - SRAM clock pins hung on ``sg13g2_buf_4`` leaves. ``hang_macro_clocks``
        and ``hang_sram_clocks`` count pins, not load. The engine hangs
@@ -351,7 +354,7 @@ column says where the test or run stands today.
      - The clock power estimate on both release 1.3 tree stage databases.
        Sign-off's ``power_mw`` goals at both levels.
      - passes in run R13 preview: engine 19.48 mW at sign-off (clock
-       4.89 mW), block 93.96 mW
+       4.89 mW), block 93.82 mW with the second top
 
 Changes since the review
 ------------------------

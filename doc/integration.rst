@@ -28,6 +28,14 @@ handoff-spare-eco`` writes release 1.2's hand-off into
 ``build/handoff_spare_eco``, laid out as below, with the same engine views
 and the changed top's.
 
+Release 1.3 is not released yet. Its views will differ from release 1.2's
+in every GDS, netlist, parasitics file and Liberty view of both levels,
+and its LEFs in the antenna values, while sign-off's frozen check holds
+their outline, ports and pin shapes to release 1.1's. ``make handoff-lp``
+writes them into ``build/handoff_lp``, and ``make handoff-compare-lp``
+lists what differs from release 1.2's and fails if a LEF's size, pins or
+pin shapes differ.
+
 ``make handoff`` writes the hand-off of both levels into ``build/handoff/``,
 one folder for each level and one for the reports. The LEF abstract and the
 Liberty views are written again from the signed-off databases every time, one

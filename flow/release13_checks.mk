@@ -24,7 +24,8 @@ LP_CHECKS_OVERRIDES = CHECKS_OUT=$(CHECKS_LP_OUT) \
   CHECKS_ENGINE_VIEWS=$(LP_ENGINE_VIEWS) \
   CHECKS_SDC_func=constraints/angle_cfar_func.sdc CHECKS_SDC_shift=constraints/angle_cfar_shift.sdc \
   FOUR_STATE_RTL_ROOT=$(LP_RTL_ROOT) \
-  CHECKS_CLOCK_LIMITS="$(subst cfar_engine_budgets.sdc,cfar_engine_lp_budgets.sdc,$(CHECKS_CLOCK_LIMITS))"
+  CHECKS_CLOCK_LIMITS="$(subst cfar_engine_budgets.sdc,cfar_engine_lp_budgets.sdc,$(CHECKS_CLOCK_LIMITS))" \
+  CHECKS_TARGETS="$(subst checks-budgets,checks-budgets-lp,$(CHECKS_TARGETS))"
 LP_CHECKS_MAKE = $(LP_TOP_MAKE) $(LP_ENGINE_OVERRIDES) $(LP_CHECKS_OVERRIDES)
 
 .PHONY: checks-lp checks-bad-lp checks-lp-source checks-bad-lp-four-state checks-bad-lp-floorplan \
@@ -39,6 +40,17 @@ checks-lp-source:
 
 checks-lp: checks-lp-source
 	+$(LP_CHECKS_MAKE) checks-all
+
+# Partition budgets with release 1.3's clock latency row. checks-budgets
+# names release 1.1's budgets file, whose 1.2 ns row release 1.3 moved.
+LP_BUDGETS = constraints/cfar_engine_lp_budgets.sdc
+.PHONY: checks-budgets-lp
+checks-budgets-lp: checks-budgets-sessions
+	@failed=0; \
+	$(foreach mode,$(CHECKS_MODES),\
+	  python3 scripts/flat_budgets.py --budgets $(LP_BUDGETS) $(call checks_budget_inputs,$(mode)) \
+	    --table $(CHECKS_OUT)/budgets/budget_report_$(mode).rst || failed=1;) \
+	exit $$failed
 
 # Bad inputs of every check. Two of checks-bad run again on release 1.3's
 # own inputs, since checks-bad-four-state breaks release 1.1's RTL and

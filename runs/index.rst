@@ -14,7 +14,7 @@ each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
 covers E7 and R6), ``r9_release`` (which also covers E9 and R8),
 ``r10_spare_eco_preview``, ``r11_spare_eco_preview`` and ``r12_release``
 (release 1.2), ``clock_power_1v1``, ``clock_power_plan_1v3`` (which covers
-the trials C0 to C11), ``r13_preview`` and ``r14_release`` (release 1.3);
+the trials C0 to C11), ``clock_power_1v3`` and ``r13_preview`` (release 1.3);
 excerpts of reports are in ``excerpts/``.
 
 .. list-table::
@@ -357,3 +357,15 @@ excerpts of reports are in ``excerpts/``.
      - 0
      - 0
      - 339,848 um2; clock 8.45 mW against 13.09 mW
+   * - R13 preview
+     - top
+     - second top run, with release 1.1's pins: full sign-off 31 of 32
+       checks (record failed on the first run's figures), then recorded;
+       own checks: top sinks 0.253 ns after the engine register mean
+       against 0.15 ns, one engine output min budget -0.005 ns
+     - +0.144 (sign-off and flat)
+     - 0
+     - +0.055 (sign-off), +0.046 (flat)
+     - 0
+     - 0
+     - 340,733 um2; block 93.82 mW, top clock 8.33 mW

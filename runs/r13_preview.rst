@@ -3,10 +3,12 @@ R13 preview: release 1.3 in the development build
 
 Release 1.3 is release 1.2's function built again from synthesis at both
 levels, with the clock trees of the plan (``runs/clock_power_plan_1v3.rst``)
-and release 1.1's footprint. R13 preview is the development run that the
-release run R14 repeats from a clean checkout. It ran at eight threads, in
-the development build's folders ``build/cfar_engine_lp`` and
-``build/angle_cfar_lp``, with the same commands as ``make release13``.
+and release 1.1's footprint. R13 preview is its development run, at eight
+threads, in the development build's folders ``build/cfar_engine_lp`` and
+``build/angle_cfar_lp``, with the same commands as ``make release13``. It
+built the engine once and the top three times. The engine and the second
+top sign off, but two rows of the own checks miss on the second top, so
+release 1.3 is not declared yet.
 
 Engine
 ------
@@ -92,8 +94,70 @@ put them, are the rows of ``angle_cfar_lp`` in ``runs/signoff.csv``
 
 The block drew 93.96 mW against the goal of 100.0 mW: four engines at
 19.48 mW, the top's SRAMs at 0.20 mW and the top's own cells at 15.83 mW,
-of which its clock tree 8.45 mW against 13.09 mW in release 1.1. The
-top's tree recovers 35% of its power, less than the engine's 50%, since
-its trunk to the engines stays ``sg13g2_buf_16`` (1.26 mW) and the delay
-stages that bring its sinks to the engines' later registers grew from 131
-to 224 (1.06 mW).
+of which its clock tree 8.45 mW against 13.09 mW in release 1.1.
+
+Second top
+----------
+
+The second top run, with release 1.1's pins, placed all 285 signal pins
+exactly where release 1.1 has them. Its ECO found the engine pins 0.056 ns
+apart on sign-off's extraction and added no trunk stage, moved six late
+clock gates, and its setup repair changed nothing at +0.14 ns. The full
+sign-off passed 31 checks and failed only the record, since the recorded
+figures were the first top's (excepted endpoints 6,230 against 6,208,
+which must match exactly). Its figures were then recorded with ``--record
+--only`` and are the rows of ``angle_cfar_lp`` in ``runs/signoff.csv``::
+
+    FAIL  record       15 of 16 items passed
+            fail excepted_endpoints: 6230, recorded as 6208 (within 0.02)
+    figures: power_mw=93.82 setup_slack_ns=0.1441 hold_slack_ns=0.054581
+             cell_area_um2=3.4073e+05 wire_length_um=1.7913e+06
+
+The block draws 93.82 mW, the top's own cells 15.69 mW and its tree 8.33 mW
+(``runs/clock_power_1v3.rst``). ``make checks-lp`` on both levels:
+
+.. list-table:: Own checks on the second top
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, both modes
+     - setup +0.144 ns (``func``, slow), hold +0.046 ns (fast), met
+   * - clock insertion, skew
+     - 4.228 ns against 5.1 ns, 0.406 ns against 0.6 ns, met
+   * - engine pins
+     - 2.503 to 2.560 ns against 2.7 ns, 0.057 ns apart, met
+   * - engine pin to latest sink, spread
+     - 1.393 to 1.395 ns against 1.45 ns, 0.238 ns against 0.25 ns, met
+   * - engine in place against its views
+     - within 0.02 ns at every corner, met
+   * - top sinks against the engine register mean
+     - 0.253 ns after it at ``u_dispatch.disp_guard[1]``, against
+       0.15 ns: MISSED
+   * - partition budgets
+     - ``u_engine3`` result output ``res_data[18]``, min, -0.005 ns
+       against 0.0 ns: MISSED; every other figure met
+   * - hold cells, IR, four-state, scan shift, floorplan, TopMetal2, cells,
+       worst paths
+     - passed
+
+The budgets check also judged the engines' latency against release 1.1's
+1.2 ns row, since ``checks-budgets`` names release 1.1's budgets file.
+``checks-lp`` now runs ``checks-budgets-lp`` with release 1.3's file, which
+leaves the one real miss.
+
+The top's sinks spread over 0.159 ns at the tree stage and over 0.406 ns
+once routed (3.620 to 4.027 ns against an engine register mean of
+3.773 ns). All 79 sinks later than 0.15 ns sit behind clock gates on the
+northmost tap (``clock_top3``, 2,363 to 2,907 um up the spine), whose root
+the balance step had delayed by two stages at the tree stage. Their
+subtrees slowed more in routing than the placement estimate foresaw, and
+the ECO could not move their gates, since their clocks come from delay
+stages or from nets that already drive eight pins.
+
+Third top
+---------
+
+The third top run built the tree below the taps with ``sg13g2_buf_8``
+levels alone and leaf clusters within 100 um, to shorten the leaves' wires
+and take the ``sg13g2_buf_4`` levels out.

@@ -99,6 +99,52 @@ in the data phase of a write met the zero check.
 
 <img src="doc/images/spare_eco_change.png" alt="changed area of release 1.2" width="240">
 
+**Release 1.3, in progress, not declared.** Release 1.3 is release 1.2's
+function (the same RTL with the same locked patch, `ID` 0x4143_0101 and
+the same wait state) on a new layout of both levels, built again from
+synthesis with clock trees planned for power, in release 1.1's footprint.
+Its flow (`make release13`) builds both levels in `build/cfar_engine_lp`
+and `build/angle_cfar_lp`, signs them off as `cfar_engine_lp` and
+`angle_cfar_lp`, runs the own checks (`make checks-lp`, `make
+checks-bad-lp`) and writes the hand-off (`make handoff-lp`). Its
+development run R13 preview ([runs/r13_preview.rst](runs/r13_preview.rst))
+gave SIGNOFF PASS at `cfar_engine_lp` (30 checks, with `--record`), and on
+its second top run 31 of 32 checks passed at `angle_cfar_lp` and the record
+failed only because the recorded figures were the first top run's. Both
+power goals are met: the engine draws 19.48 mW (goal 20.8 mW, release 1.1
+24.41 mW) and the block 93.82 mW (goal 100.0 mW, release 1.1 118.34 mW),
+with clock trees of 4.89 mW in the engine and 8.33 mW at the top against
+9.78 and 13.09 mW ([runs/clock_power_1v3.rst](runs/clock_power_1v3.rst)).
+The frozen footprint holds at both levels. Two rows of the own checks miss
+on the second top, so no clean release run of 1.3 has been declared:
+
+- The top's gated sinks on the northmost tap arrive up to 0.253 ns after
+  the engine register mean, against the specification's 0.15 ns, and the
+  earliest top sink 0.153 ns before it. The routed top tree spreads over
+  0.406 ns where its tree stage spread over 0.159 ns, and the top's ECO
+  made the late side worse: it moved six gates onto a `sg13g2_buf_8` level
+  net, which slowed that net's other loads (0.174 ns late before the ECO,
+  0.253 ns after).
+- One engine output's min budget is missed by 5 ps (`u_engine3`
+  `res_data[18]`, -0.005 ns against 0.0 ns at the fast corner), though flat
+  hold is +0.046 ns.
+
+Every other row passes: flat setup +0.144 ns and hold +0.046 ns in both
+modes, insertion 4.228 ns, skew 0.406 ns, engine pins 2.503 to 2.560 ns and
+0.057 ns apart, engine pin to latest sink 1.393 to 1.395 ns against the
+1.45 ns that release 1.3's row allows (specification, Clocks and resets),
+spread 0.238 ns, the views within 0.02 ns, hold cells 2.01%, IR, four-state
+simulation, scan shift, floorplan and TopMetal2. Two clean runs of `make
+release13` were started and stopped, the second once the misses above were
+known; neither is recorded. Releases 1.1 and 1.2 are not rebuilt by
+release 1.3's flow, and their inputs are unchanged: `make stamps-1v1
+STAMPS_1V1_REFERENCE=DIR` recomputes the stage stamps of release 1.1's
+build from the checkout and finds every one equal to those of release run
+R12's build, and release 1.1's 57 unstamped inputs equal R12's clone. The
+plan, its trials and its review are in
+[runs/clock_power_plan_1v3.rst](runs/clock_power_plan_1v3.rst) and the
+design review (DR-15 to DR-20).
+
 Changed in release 1.1, since release 1.0 (commit 5a421f5):
 
 - Spare cells in the base layers of both levels, 43 clusters in each engine
@@ -189,12 +235,10 @@ it with `sg13g2_buf_16`. The budget is stated and judged in place
   3.2 mm spine and beside the engines' ports, so 64 clusters are needed to
   keep every register within 97.1 um of one, and the listed kinds take at
   least 118 um2 a cluster.
-- Open, for a later release: the clock trees are built almost wholly of
-  `sg13g2_buf_16`. In release 1.0's sign-off power tables (runs E8 and R7,
-  `power/instances.tsv`), the cells that the tree builder named drew
-  9.10 mW of the engine's 23.60 mW (1,102 cells) and 9.60 mW of the top's
-  own 19.66 mW (1,162 cells). Recovering that power is not part of this
-  release.
+- Open, for release 1.3: the clock trees of releases 1.1 and 1.2 are built
+  almost wholly of `sg13g2_buf_16`. Release 1.3's development run recovers
+  half of the engine's tree power and 36% of the top's, but its top misses
+  the clock window of its own sinks (see Release 1.3 above).
 - Estimated: the IR figure assumes every TopMetal2 strap pin is fed. The
   SRAMs are timed by the kit's views, whose fast corner is at -55 C, and
   nominal extraction rules scaled by 1.12 and 0.88 stand in for corner
