@@ -145,6 +145,16 @@ plan, its trials and its review are in
 [runs/clock_power_plan_1v3.rst](runs/clock_power_plan_1v3.rst) and the
 design review (DR-15 to DR-20).
 
+<img src="doc/images/cfar_engine_lp_clock_tree.png" alt="release 1.3 engine clock tree" width="320">
+<img src="doc/images/angle_cfar_lp_clock_tree.png" alt="release 1.3 top clock tree" width="160">
+
+The pictures are release 1.3's clock trees of the engine and the top from
+R13 preview's final databases (engine and second top, `make
+clock-pictures-lp`, which also draws the placement pictures
+[doc/images/engine_lp_placement.png](doc/images/engine_lp_placement.png)
+and [doc/images/top_lp_placement.png](doc/images/top_lp_placement.png)),
+each tree cell coloured by stage and sized by drive.
+
 Changed in release 1.1, since release 1.0 (commit 5a421f5):
 
 - Spare cells in the base layers of both levels, 43 clusters in each engine
