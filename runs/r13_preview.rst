@@ -153,7 +153,15 @@ northmost tap (``clock_top3``, 2,363 to 2,907 um up the spine), whose root
 the balance step had delayed by two stages at the tree stage. Their
 subtrees slowed more in routing than the placement estimate foresaw, and
 the ECO could not move their gates, since their clocks come from delay
-stages or from nets that already drive eight pins.
+stages or from nets that already drive eight pins. The ECO made the late
+side worse: on its start database, timed with sign-off's extraction of it
+in a scratch session without derates, the top's sinks lay 0.154 ns before
+to 0.174 ns after the engine register mean. Its six moves added loads to one
+net of a ``sg13g2_buf_8`` level (``clknet_1_0_0_clock_top3``) and to the
+input nets of three delay stages, and the top's sinks then reached
+0.253 ns after the mean. The ECO does
+not time the siblings of a moved gate again, which the review of the plan
+had noted (DR-18).
 
 Third top
 ---------

@@ -122,9 +122,8 @@ on the second top, so no clean release run of 1.3 has been declared:
   the engine register mean, against the specification's 0.15 ns, and the
   earliest top sink 0.153 ns before it. The routed top tree spreads over
   0.406 ns where its tree stage spread over 0.159 ns, and the top's ECO
-  made the late side worse: it moved six gates onto a `sg13g2_buf_8` level
-  net, which slowed that net's other loads (0.174 ns late before the ECO,
-  0.253 ns after).
+  made the late side worse: its six gate moves added loads to nets of the
+  tree above other sinks (0.174 ns late before the ECO, 0.253 ns after).
 - One engine output's min budget is missed by 5 ps (`u_engine3`
   `res_data[18]`, -0.005 ns against 0.0 ns at the fast corner), though flat
   hold is +0.046 ns.
