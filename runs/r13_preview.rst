@@ -168,4 +168,23 @@ Third top
 
 The third top run built the tree below the taps with ``sg13g2_buf_8``
 levels alone and leaf clusters within 100 um, to shorten the leaves' wires
-and take the ``sg13g2_buf_4`` levels out.
+and take the ``sg13g2_buf_4`` levels out. At the tree stage its top sinks
+lay from 3.605 to 3.735 ns against a target of 3.677 ns (the second run:
+3.589 to 3.748 ns), the balance step again delayed the northmost tap's root
+by two stages, and setup was +0.03 ns after the repair. Its detailed
+routing did not converge: after 50 minutes it still had 97 violations in
+the third tiles iteration, while CI ran beside it, and it was stopped. Its
+settings were taken back, so the committed flow is the second run's, and
+the routed spread of the top's tree is still open.
+
+What was not run
+----------------
+
+No clean ``make release13`` run is recorded. Two were started from clean
+clones and stopped: the first once the top's pins were found moved, the
+second once the own checks of the second top had missed. Release 1.3's
+hand-off (``make handoff-lp``), its comparison with release 1.2's views
+and ``make checks-bad-lp`` were not run on release 1.3's layouts; ``make
+checks-lp`` was stopped in its floorplan check, after flat timing, the
+clock report, the budgets, hold cells, IR, four-state simulation and scan
+shift had run.
