@@ -180,9 +180,10 @@ the routed spread of the top's tree is still open.
 What was not run
 ----------------
 
-No clean ``make release13`` run is recorded. Two were started from clean
-clones and stopped: the first once the top's pins were found moved, the
-second once the own checks of the second top had missed. Release 1.3's
+No clean ``make release13`` run is recorded. Four were started from clean
+clones and stopped, each once a fault of its commit was found: the top's
+moved pins, the pin placer stopping on the fixed pins, the record of the
+first top's figures, and the own checks of the second top. Release 1.3's
 hand-off (``make handoff-lp``), its comparison with release 1.2's views
 and ``make checks-bad-lp`` were not run on release 1.3's layouts; ``make
 checks-lp`` was stopped in its floorplan check, after flat timing, the

@@ -133,9 +133,11 @@ modes, insertion 4.228 ns, skew 0.406 ns, engine pins 2.503 to 2.560 ns and
 0.057 ns apart, engine pin to latest sink 1.393 to 1.395 ns against the
 1.45 ns that release 1.3's row allows (specification, Clocks and resets),
 spread 0.238 ns, the views within 0.02 ns, hold cells 2.01%, IR, four-state
-simulation, scan shift, floorplan and TopMetal2. Two clean runs of `make
-release13` were started and stopped, the second once the misses above were
-known; neither is recorded. Releases 1.1 and 1.2 are not rebuilt by
+simulation and scan shift. The floorplan, TopMetal2, cell count and worst
+path checks and `make checks-bad-lp` were not run on it. Four clean runs of
+`make release13` were started and stopped, each once a fault of its commit
+was found (the top's pins moved, the pin placer stopping on fixed pins,
+the record, the own checks above); none is recorded. Releases 1.1 and 1.2 are not rebuilt by
 release 1.3's flow, and their inputs are unchanged: `make stamps-1v1
 STAMPS_1V1_REFERENCE=DIR` recomputes the stage stamps of release 1.1's
 build from the checkout and finds every one equal to those of release run
