@@ -137,9 +137,10 @@ The block draws 93.82 mW, the top's own cells 15.69 mW and its tree 8.33 mW
    * - partition budgets
      - ``u_engine3`` result output ``res_data[18]``, min, -0.005 ns
        against 0.0 ns: MISSED; every other figure met
-   * - hold cells, IR, four-state, scan shift, floorplan, TopMetal2, cells,
-       worst paths
-     - passed
+   * - hold cells, IR, four-state simulation, scan shift
+     - passed (hold cells 2.01% of standard-cell area)
+   * - floorplan, TopMetal2, cell count, worst paths
+     - not run: ``make checks-lp`` was stopped in its floorplan check
 
 The budgets check also judged the engines' latency against release 1.1's
 1.2 ns row, since ``checks-budgets`` names release 1.1's budgets file.
