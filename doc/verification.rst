@@ -376,7 +376,8 @@ testbenches, coverage and mutants once, under the engine's and release
 1.2's configurations, and only ``lock`` and ``design`` under release 1.3's.
 Sign-off's gate simulation runs the patched testbench on release 1.3's
 netlists, and its equivalence check compares them with the synthesis of
-the patched RTL.
+the patched RTL. Both passed at both levels in run R13 preview (the
+engine and the second top), which is the last run of release 1.3 so far.
 
 Own sign-off checks
 -------------------

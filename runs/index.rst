@@ -369,3 +369,14 @@ excerpts of reports are in ``excerpts/``.
      - 0
      - 0
      - 340,733 um2; block 93.82 mW, top clock 8.33 mW
+   * - R13 preview
+     - top
+     - third top run, ``sg13g2_buf_8`` levels only and leaf clusters within
+       100 um: detailed routing stopped after 50 minutes at 97 violations;
+       settings taken back
+     - +0.03 (tree stage)
+     - not run
+     - not run
+     - 0 (global route)
+     - 97 (router, stopped)
+     - not run
