@@ -13,10 +13,7 @@ include flow/angle_cfar.mk
 include flow/angle_cfar_eco.mk
 -include flow/checks.mk
 include flow/handoff.mk
-include flow/spare_eco_source.mk
-include flow/angle_cfar_spare_eco.mk
-include flow/spare_eco_picture.mk
-include flow/release13.mk
+include flow/bench_source.mk
 
 .PHONY: help model check-model bench early-engine early-top floorplan-check ci-flow signoff \
 	signoff-engine signoff-top
@@ -24,8 +21,10 @@ include flow/release13.mk
 help:
 	@echo "model            protocol models (Murphi), outside CI"
 	@echo "check-model      reference model self-check"
+	@echo "bench-source     the top-level testbench's sources, tb/ with its release 1.2 part"
 	@echo "bench            top-level testbench, every run"
 	@echo "cfg-sync-reset   cfg_sync bench: resets of either domain never tear a crossing value"
+	@echo "busy-status      STATUS busy while a detection's records wait for tgt_ready"
 	@echo "engine-STAGE     engine flow: synth floorplan place cts route final abstract"
 	@echo "top-STAGE        top flow: synth floorplan place and the later stages"
 	@echo "early-engine     sign-off's early checks on the placed engine"
@@ -34,13 +33,6 @@ help:
 	@echo "ci-flow          the flow part of CI"
 	@echo "signoff          every level from a clean checkout to GDS, then sign-off and own checks"
 	@echo "handoff          GDS, netlists, SPEF, LEF, Liberty and SDC of both levels"
-	@echo "spare-eco-source release 1.2's patched copy of rtl/ and tb/"
-	@echo "spare-eco        release 1.2: the change on spare cells of release 1.1's routed top"
-	@echo "signoff-spare-eco  sign-off of the changed top"
-	@echo "spare-eco-bench-1v1  release 1.2's testbench on release 1.1's netlists, which must fail it"
-	@echo "checks-spare-eco own checks of the changed top"
-	@echo "handoff-spare-eco  hand-off views of the changed top"
-	@echo "release          release 1.1 rebuilt and signed off, then release 1.2 on it"
 
 # Protocol models
 model:
@@ -51,7 +43,7 @@ check-model:
 	$(PYTHON) model/check_model.py
 
 # Testbench
-bench:
+bench: bench-source
 	bash tests/run_bench.sh
 
 # Early sign-off checks, each into its own folder
@@ -125,6 +117,7 @@ signoff-engine: engine-final
 signoff-top: signoff-engine
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory bench-source
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/angle_cfar.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_top; \
 	  echo $$? > $(SIGNOFF_STATUS)/angle_cfar
@@ -198,7 +191,8 @@ handoff: engine-views top-views
 	done
 	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"
 
-# Reset tearing check of the register handshake (cfg_sync)
+# Reset checks of the register handshake (cfg_sync): no torn value, the
+# first core copy after a core reset, and the status through a fabric reset
 # The bad target runs the bench on mutated copies of cfg_sync.sv and
 # succeeds only if the bench fails on every one.
 CFG_SYNC_CPUS ?=
@@ -213,3 +207,19 @@ cfg-sync-reset:
 
 cfg-sync-reset-bad:
 	$(CFG_SYNC_PIN) bash tests/run_cfg_sync_reset.sh --bad
+
+# STATUS busy of the top while the target output is held
+# The bench models are made by the bench-source recipe into a folder of
+# their own. The bad target mutates the merger's busy back to the slot
+# pointers alone and succeeds only if the test fails.
+BUSY_MODELS = $(BUILD)/busy_status_models
+.PHONY: busy-status busy-status-bad busy-status-models
+busy-status-models:
+	$(MAKE) --no-print-directory bench-source BENCH_SOURCE=$(BUSY_MODELS)
+
+busy-status: busy-status-models
+	BUSY_MODELS=$(abspath $(BUSY_MODELS))/tb $(CFG_SYNC_PIN) bash tests/run_busy.sh
+
+busy-status-bad: busy-status-models
+	BUSY_MODELS=$(abspath $(BUSY_MODELS))/tb BUSY_BUILD=$(abspath $(BUILD))/busy_status_bad \
+	  $(CFG_SYNC_PIN) bash tests/run_busy.sh --bad

@@ -58,11 +58,11 @@
   "bench": {
     "top": "angle_cfar_tb",
     "files": [
-      "tb/spectrum_memory.sv",
-      "tb/descriptor_source.sv",
-      "tb/target_monitor.sv",
-      "tb/ahb_master.sv",
-      "tb/angle_cfar_tb.sv"
+      "build/bench_source/tb/spectrum_memory.sv",
+      "build/bench_source/tb/descriptor_source.sv",
+      "build/bench_source/tb/target_monitor.sv",
+      "build/bench_source/tb/ahb_master.sv",
+      "build/bench_source/tb/angle_cfar_tb.sv"
     ],
     "inc": [],
     "data": [

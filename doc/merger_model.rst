@@ -86,9 +86,9 @@ Checks
      - From every reachable state the inputs can lead to a completion pulse or
        to a state with nothing open (a Rumur ``liveness`` property).
 
-Invariants also hold the grant one-hot, ``busy`` equal to ``head != tail`` and
-the credit count equal to the records in the read stages, the output register
-and the queue.
+Invariants also hold the grant one-hot, ``busy`` equal to ``head != tail`` or
+a nonzero credit count, and the credit count equal to the records in the read
+stages, the output register and the queue.
 
 Running the model
 -----------------

@@ -30,7 +30,7 @@ CHECKS_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 CHECKS_CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CHECKS_MODES = func shift
 
-# The top's constraints of each mode (release 1.2 sets its own for func)
+# The top's constraints of each mode
 CHECKS_SDC_func ?= constraints/angle_cfar_func.sdc
 CHECKS_SDC_shift ?= constraints/angle_cfar_shift.sdc
 

@@ -35,7 +35,7 @@ module ahb_regs (
     localparam logic [9:0]  OFFSET_DETECTIONS = 10'h004;
     localparam logic [9:0]  OFFSET_TARGETS    = 10'h005;
     localparam logic [9:0]  OFFSET_ID         = 10'h006;
-    localparam logic [31:0] BLOCK_ID          = 32'h4143_0100;
+    localparam logic [31:0] BLOCK_ID          = 32'h4143_0101;
 
     logic        address_phase;
     logic [3:0]  address_lanes;
@@ -50,6 +50,13 @@ module ahb_regs (
     logic [15:0] cfar_merged_scale;
     logic [15:0] stride_merged;
     logic        cfar_legal;
+    // kept per byte, so that the check of the written bytes, which arrive
+    // late in the cycle, stays apart from that of the held bytes
+    (* keep *) logic wdata_zero_low;
+    (* keep *) logic wdata_zero_high;
+    (* keep *) logic stride_zero_low;
+    (* keep *) logic stride_zero_high;
+    logic        stride_merged_zero;
 
     logic        ctrl_enable_next;
     logic [1:0]  cfar_guard_next;
@@ -59,8 +66,9 @@ module ahb_regs (
     logic        param_error_next;
     logic [31:0] read_value;
 
-    // zero wait states, always OKAY
-    assign ahb_readyout = 1'b1;
+    // Always OKAY. The data phase of a STRIDE write has one wait state, so
+    // no address phase meets it and no read waits on its zero check.
+    assign ahb_readyout = !(data_write && data_word == OFFSET_STRIDE);
     assign ahb_resp     = 1'b0;
 
     // decode address phase, NONSEQ and SEQ alike
@@ -99,6 +107,14 @@ module ahb_regs (
     assign stride_merged      = {data_lanes[1] ? ahb_wdata[15:8] : stride[15:8],
                                  data_lanes[0] ? ahb_wdata[7:0] : stride[7:0]};
 
+    // check whether the merged stride is 0, byte by byte
+    assign wdata_zero_low     = ahb_wdata[7:0] == 8'd0;
+    assign wdata_zero_high    = ahb_wdata[15:8] == 8'd0;
+    assign stride_zero_low    = stride[7:0] == 8'd0;
+    assign stride_zero_high   = stride[15:8] == 8'd0;
+    assign stride_merged_zero = (data_lanes[0] ? wdata_zero_low : stride_zero_low)
+                             && (data_lanes[1] ? wdata_zero_high : stride_zero_high);
+
     // check CFAR window limits
     assign cfar_legal = (cfar_merged_guard <= 2'd2)
                      && (cfar_merged_train != 3'd0)
@@ -128,7 +144,11 @@ module ahb_regs (
                     end
                 end
                 OFFSET_STRIDE: begin
-                    stride_next = stride_merged;
+                    if (!stride_merged_zero) begin
+                        stride_next = stride_merged;
+                    end else begin
+                        param_error_next = 1'b1;
+                    end
                 end
                 OFFSET_STATUS: begin
                     if (data_lanes[2] && ahb_wdata[16]) begin

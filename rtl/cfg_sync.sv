@@ -85,10 +85,15 @@ module cfg_sync (
         .q     (config_acknowledge_seen)
     );
 
-    assign config_start = fabric_settle[1] && !config_request && !config_acknowledge_seen;
+    // A snapshot is taken only while the core is seen out of reset, and a
+    // request is withdrawn as soon as the core is seen in reset, so the
+    // core never takes a snapshot sampled before it left reset.
+    assign config_start = fabric_settle[1] && core_alive_seen && !config_request && !config_acknowledge_seen;
 
     always_ff @(posedge fclk or negedge frst_n) begin
         if (!frst_n) begin
+            config_request <= 1'b0;
+        end else if (!core_alive_seen) begin
             config_request <= 1'b0;
         end else if (config_start) begin
             config_request <= 1'b1;
@@ -197,15 +202,21 @@ module cfg_sync (
 
     // Fabric side: take the status
 
+    // The fabric side of the status crossing belongs to the core: the core
+    // reset clears it and frst_n leaves it alone, so the status goes on
+    // crossing through a fabric reset and shows the core's status from the
+    // first fclk cycle after frst_n rises.
     sync_bit u_status_request_sync (
         .clk   (fclk),
-        .rst_n (frst_n),
+        .rst_n (rst_n),
         .d     (status_request),
         .q     (status_request_seen)
     );
 
-    // The core reset clears the fabric copy, so that core_ready and the
-    // counters never show values from before the reset.
+    // The core reset clears core_alive_seen at once and the fabric copy at
+    // the next fclk edge, so that core_ready and the counters never show
+    // values from before the reset. core_alive_seen rises two fclk edges
+    // after core_running, once the core has left reset.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             core_running <= 1'b0;
@@ -216,15 +227,15 @@ module cfg_sync (
 
     sync_bit u_core_alive_sync (
         .clk   (fclk),
-        .rst_n (frst_n),
+        .rst_n (rst_n),
         .d     (core_running),
         .q     (core_alive_seen)
     );
 
     assign status_take = status_request_seen && !status_acknowledge;
 
-    always_ff @(posedge fclk or negedge frst_n) begin
-        if (!frst_n) begin
+    always_ff @(posedge fclk) begin
+        if (!core_alive_seen) begin
             status_acknowledge <= 1'b0;
         end else if (status_take) begin
             status_acknowledge <= 1'b1;
@@ -233,10 +244,8 @@ module cfg_sync (
         end
     end
 
-    always_ff @(posedge fclk or negedge frst_n) begin
-        if (!frst_n) begin
-            status_copy <= '0;
-        end else if (!core_alive_seen) begin
+    always_ff @(posedge fclk) begin
+        if (!core_alive_seen) begin
             status_copy <= '0;
         end else if (status_take) begin
             status_copy <= status_hold;

@@ -90,6 +90,7 @@ module merger (
 
     // output register and queue
     logic [2:0]            credit;
+    logic [2:0]            credit_next;
     logic                  pop;
     logic                  out_free;
     logic                  out_load;
@@ -340,15 +341,20 @@ module merger (
         out_load = out_free && (!fifo_empty || stage2_valid);
         pull = out_free && !fifo_empty;
         push = stage2_valid && !(out_free && fifo_empty);
+        if (read_issue && !pop) begin
+            credit_next = credit + 3'd1;
+        end else if (pop && !read_issue) begin
+            credit_next = credit - 3'd1;
+        end else begin
+            credit_next = credit;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             credit <= '0;
-        end else if (read_issue && !pop) begin
-            credit <= credit + 3'd1;
-        end else if (pop && !read_issue) begin
-            credit <= credit - 3'd1;
+        end else begin
+            credit <= credit_next;
         end
     end
 
@@ -442,7 +448,10 @@ module merger (
         end else begin
             detection_done <= (pop && tgt_last) || empty_free;
             target_sent <= pop;
-            busy <= head_next != tail_next;
+            // A detection is in flight until its last record is sent: its
+            // slot is freed when the last read is issued, and the records
+            // issued and not yet sent are those that hold a credit.
+            busy <= head_next != tail_next || credit_next != 3'd0;
             alloc_ready <= tail_next - head_next != 8'(SLOTS);
         end
     end

@@ -45,16 +45,17 @@ lef = "$engine_views/cfar_engine.lef"
 gds = "$engine_gds"
 lib = { slow = "$engine_views/cfar_engine_slow.lib", typical = "$engine_views/cfar_engine_typ.lib", fast = "$engine_views/cfar_engine_fast.lib" }
 
-# AHB slave outputs fixed by the protocol choice
+# AHB slave output fixed by the protocol choice. The data phase of a STRIDE
+# write has a wait state, so HREADYOUT is not constant.
 [[allow]]
 what = "constant_output"
-names = ["ahb_readyout", "ahb_resp"]
-reason = "the slave has no wait state and never answers ERROR, so HREADYOUT is always 1 and HRESP always OKAY"
+names = ["ahb_resp"]
+reason = "the slave never answers ERROR, so HRESP is always OKAY"
 
 [[allow]]
 what = "unread_input"
 names = ["ahb_trans[0]"]
-reason = "a slave with no wait state treats NONSEQ and SEQ alike, so only HTRANS[1] (a transfer) is read"
+reason = "the slave treats NONSEQ and SEQ alike, and its one wait state depends on its own data phase, so only HTRANS[1] (a transfer) is read"
 
 # Scan chains 16 to 19 of the top's own registers
 [[inserted]]

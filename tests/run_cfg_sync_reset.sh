@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
-# Reset tearing check of cfg_sync in Icarus Verilog
+# Reset checks of cfg_sync in Icarus Verilog
 set -uo pipefail
 
 root="$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)"
 build="${CFG_SYNC_BUILD:-$root/build/cfg_sync_reset}"
 seed="${CFG_SYNC_SEED:-1}"
 rounds="${CFG_SYNC_ROUNDS:-12}"
+source_file="${CFG_SYNC_SOURCE:-$root/rtl/cfg_sync.sv}"
 limit="${CFG_SYNC_TIMEOUT:-120}"
 read -r -a extra <<< "${CFG_SYNC_PLUSARGS:-}"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
-mutations=(status_hold_every_cycle config_hold_every_cycle config_hold_reset status_hold_reset)
+mutations=(status_hold_every_cycle config_hold_every_cycle config_hold_reset status_hold_reset
+           config_snapshot_in_reset config_request_kept_in_reset status_reset_by_frst status_copy_cleared_by_frst)
 
 usage() {
     local names
@@ -62,6 +64,19 @@ mutate() {
         status_hold_reset)
             sed -i -e "s/always_ff @(posedge status_hold_clk) begin/always_ff @(posedge status_hold_clk or negedge rst_n) begin/" \
                    -e "s/status_hold <= {\(.*\)};/status_hold <= rst_n ? {\1} : '0;/" "$target" ;;
+        config_snapshot_in_reset)
+            sed -i -e "s/fabric_settle\[1\] && core_alive_seen && /fabric_settle[1] \&\& /" \
+                   -e "/end else if (!core_alive_seen) begin/{N;d}" "$target" ;;
+        config_request_kept_in_reset)
+            sed -i -e "/end else if (!core_alive_seen) begin/{N;d}" "$target" ;;
+        status_reset_by_frst)
+            sed -i -e "/u_status_request_sync (/,/);/s/\.rst_n (rst_n)/.rst_n (frst_n)/" \
+                   -e "/u_core_alive_sync (/,/);/s/\.rst_n (rst_n)/.rst_n (frst_n)/" \
+                   -e "s/always_ff @(posedge fclk) begin/always_ff @(posedge fclk or negedge frst_n) begin/" \
+                   -e "s/^\( *\)if (!core_alive_seen) begin/\1if (!frst_n || !core_alive_seen) begin/" "$target" ;;
+        status_copy_cleared_by_frst)
+            sed -i -e "/always_ff @(posedge fclk) begin/{N;N;/status_copy <= '0;/{s/(posedge fclk)/(posedge fclk or negedge frst_n)/;s/if (!core_alive_seen)/if (!frst_n || !core_alive_seen)/}}" \
+                "$target" ;;
         *)
             return 1 ;;
     esac
@@ -72,13 +87,13 @@ mutate() {
 for tool in iverilog vvp; do
     command -v "$tool" > /dev/null || { echo "cfg_sync_reset: FAIL, no $tool"; exit 1; }
 done
-for file in "$kit/sg13g2_udp.v" "$kit/sg13g2_stdcell.v" "$root/rtl/cfg_sync.sv"; do
+for file in "$kit/sg13g2_udp.v" "$kit/sg13g2_stdcell.v" "$root/rtl/cfg_sync.sv" "$source_file"; do
     [[ -f "$file" ]] || { echo "cfg_sync_reset: FAIL, missing $file"; exit 1; }
 done
 
-# Good run on the RTL as it stands
+# Good run on the RTL as it stands, or on the copy that CFG_SYNC_SOURCE names
 if [[ $# -eq 0 ]]; then
-    run_bench cfg_sync.sv "$root/rtl/cfg_sync.sv" "$build/good"
+    run_bench "$(basename "$source_file")" "$source_file" "$build/good"
     case $? in
         0) echo "cfg_sync_reset: PASS"; exit 0 ;;
         1) echo "cfg_sync_reset: FAIL, see ${build#$root/}/good/sim.log"; exit 1 ;;

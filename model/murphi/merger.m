@@ -550,7 +550,7 @@ begin
   endif;
 
   alloc_ready := (tail + 2*NSLOT - head) % (2*NSLOT) != NSLOT;
-  busy := head != tail;
+  busy := head != tail | credit != 0;
 
   -- step engines
   for i: eng_t do
@@ -646,8 +646,8 @@ end;
 invariant "one grant at most"
   !(grant[0] & grant[1]);
 
-invariant "busy while a slot is allocated"
-  busy = (head != tail);
+invariant "busy while a slot is allocated or a record is in flight"
+  busy = (head != tail | credit != 0);
 
 invariant "credits count the records in flight"
   credit = (stage1_valid ? 1 : 0) + (stage2_valid ? 1 : 0)
