@@ -28,7 +28,7 @@ TOP_SYNTH_INPUTS = $(TOP_STAMPS)/synth.settings $(TOP_RTL) $(TOP_SDC) $(TOP_FLOW
 	$(TOP_ENGINE_VIEWS)/cfar_engine_slow.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/floorplan.settings $(TOP_ROOT)/flow/angle_cfar.mk \
 	$(TOP_ROOT)/flow/floorplan/top_floorplan.py $(TOP_ENGINE_VIEWS)/cfar_engine.lef \
-	$(addprefix $(TOP_OWN_HOOKS)/,cut_rows.tcl pdn.tcl) \
+	$(addprefix $(TOP_OWN_HOOKS)/,cut_rows.tcl pdn.tcl pins.tcl) $(TOP_ROOT)/signoff/start/angle_cfar_1v1.def \
 	$(addprefix $(TOP_FLOW_HOOKS)/,scan_replace.tcl check_grid.tcl make_tracks.tcl set_rc.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/place.settings $(TOP_SDC) $(wildcard $(TOP_ENGINE_VIEWS)/cfar_engine_*.lib) \
 	$(addprefix $(TOP_OWN_HOOKS)/,post_global_place.tcl group_sram_ties.tcl check_inputs.tcl repair_place.tcl) \

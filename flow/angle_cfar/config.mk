@@ -57,7 +57,10 @@ export SYNTH_KEEP_CELLS = *u_core_rst*released* *u_engine_rst*released*
 export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
 -include $(FLOORPLAN_DIR)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
-export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
+# The pin regions are read first, and the pins then fixed where release
+# 1.1 placed them, so every release keeps the same pins.
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export PIN_START_DEF = $(PROJECT_DIR)/signoff/start/angle_cfar_1v1.def
 export MACRO_PLACE_HALO = 10 10
 export MACRO_KEEPOUT = $(MACRO_PLACE_HALO)
 export MACRO_ORIENTATIONS = R0 R90 R270
