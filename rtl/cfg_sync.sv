@@ -205,18 +205,21 @@ module cfg_sync (
     // The fabric side of the status crossing belongs to the core: the core
     // reset clears it and frst_n leaves it alone, so the status goes on
     // crossing through a fabric reset and shows the core's status from the
-    // first fclk cycle after frst_n rises.
+    // first fclk cycle after frst_n rises. The request synchroniser needs no
+    // reset, because its output is read only while the core is seen
+    // running, and the core holds the request low for its first cycles.
     sync_bit u_status_request_sync (
         .clk   (fclk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (status_request),
         .q     (status_request_seen)
     );
 
     // The core reset clears core_alive_seen at once and the fabric copy at
     // the next fclk edge, so that core_ready and the counters never show
-    // values from before the reset. core_alive_seen rises two fclk edges
-    // after core_running, once the core has left reset.
+    // values from before the reset. The two registers release the core
+    // reset into fclk: core_running is still 0 when they leave reset, and
+    // core_alive_seen rises two fclk edges after it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             core_running <= 1'b0;

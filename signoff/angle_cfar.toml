@@ -82,6 +82,13 @@ scheme = "other"
 from = ["frst_n"]
 reason = "the SoC releases frst_n on an fclk edge, as an AHB reset is, so it is timed on fclk by recovery and removal and needs no synchroniser"
 
+# The core reset clears the fabric side of the status crossing. Synthesis
+# merges the core's reset register with u_engine_rst3's.
+[[crossing]]
+scheme = "reset"
+from = ["u_engine_rst3.released"]
+reason = "the core reset clears u_cfg_sync.u_core_alive_sync at once, and its two fclk registers release it: their input core_running is still 0 when they leave reset, so core_alive_seen rises two fclk edges after the core runs"
+
 # Register and status handshake between clk and fclk
 [[crossing]]
 scheme = "synchroniser"

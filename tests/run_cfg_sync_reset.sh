@@ -70,7 +70,7 @@ mutate() {
         config_request_kept_in_reset)
             sed -i -e "/end else if (!core_alive_seen) begin/{N;d}" "$target" ;;
         status_reset_by_frst)
-            sed -i -e "/u_status_request_sync (/,/);/s/\.rst_n (rst_n)/.rst_n (frst_n)/" \
+            sed -i -e "/u_status_request_sync (/,/);/s/\.rst_n (1'b1)/.rst_n (frst_n)/" \
                    -e "/u_core_alive_sync (/,/);/s/\.rst_n (rst_n)/.rst_n (frst_n)/" \
                    -e "s/always_ff @(posedge fclk) begin/always_ff @(posedge fclk or negedge frst_n) begin/" \
                    -e "s/^\( *\)if (!core_alive_seen) begin/\1if (!frst_n || !core_alive_seen) begin/" "$target" ;;
