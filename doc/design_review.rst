@@ -208,10 +208,11 @@ column says where the test or run stands today.
        checks-lp``), row "clock pin to latest sink" per instance at the
        slow corner. Early sign: the tree stage's latest sink at most
        about 1.2 + 0.18 - 0.05 ns, by release 1.1's step.
-     - fixed by the split row: in run R13 preview the routed engine's
-       latest register arrives 1.398 ns after its pin (views, slow, no
-       derates), and the row is 1.45 ns for release 1.3 (specification,
-       Clocks and resets); judged in place by ``make checks-lp``
+     - closed, since release 1.3 was not released and its work stopped.
+       In run R13 preview the routed engine's latest register arrived
+       1.398 ns after its pin (views, slow, no derates), against the
+       1.45 ns row of release 1.3's own budgets. Release 1.4 keeps
+       release 1.1's trees and the 1.2 ns row
    * - DR-16
      - Spread inside the engine. The tree stage reads 0.295 ns before
        padding and 0.246 ns after three pads (release 1.1: 0.226 and
@@ -233,9 +234,9 @@ column says where the test or run stands today.
      - Engine spread rows of the own clock report on release 1.3. At the
        tree stage, the ``pad_early_sinks`` line after padding at most
        0.20 ns.
-     - fixed: leaves are no longer made smaller after the tree. The
-       routed engine of run R13 preview spreads 0.238 ns (views, slow)
-       against 0.25 ns
+     - closed, since release 1.3 was not released and its work stopped.
+       Its flow made no leaf smaller after the tree, and the routed engine
+       of run R13 preview spread 0.238 ns (views, slow) against 0.25 ns
    * - DR-17
      - Clock-pin slew at the typical corner (limit 150 ps). The plan counts
        60 fF per leaf, which holds for clustered leaves within 100 um. The
@@ -264,11 +265,12 @@ column says where the test or run stands today.
        on both tree stage databases (none over 0.12 ns). Sign-off's clocks
        and electrical checks at both levels, and the project's own
        clock-path slew measurement on the final layouts.
-     - fixed: leaves are stepped up, moved among their loads or split
-       until every pin's slew is under 0.16 ns at the slow corner on the
-       placement estimate (``size_clock_leaves.tcl``). Run R13 preview: the
-       engine's worst pin 0.151 ns, the top's 0.155 ns after 2 moves and 1
-       split; sign-off's clock slew 82 ps in the engine
+     - closed, since release 1.3 was not released and its work stopped.
+       Its flow stepped up, moved or split leaves until every pin's slew
+       was under 0.16 ns at the slow corner on the placement estimate. Run
+       R13 preview: the engine's worst pin 0.151 ns, the top's 0.155 ns
+       after 2 moves and 1 split, and sign-off's clock slew 82 ps in the
+       engine
    * - DR-18
      - The top's balance step against the engine pins. In the release 1.3
        top trial, the top's own latest leaf before balancing reads
@@ -301,11 +303,12 @@ column says where the test or run stands today.
      - The trial's ``clock_balance`` lines: no stage in front of the engine
        pins. The engine pin, top sink and view agreement rows of the own
        clock report at every corner.
-     - open: in run R13 preview the balance step put no stage in front of
-       the engine pins, but the routed top's gated sinks on the northmost
-       tap came out up to 0.253 ns after the engine register mean against
-       0.15 ns (own clock report), after the balance step had delayed that
-       tap's root by two stages
+     - closed unmet, since release 1.3 was not released and its work
+       stopped. In run R13 preview the balance step put no stage in front
+       of the engine pins, but the routed top's gated sinks on the
+       northmost tap came out up to 0.253 ns after the engine register mean
+       against 0.15 ns (own clock report), after the balance step had
+       delayed that tap's root by two stages
    * - DR-19
      - SRAM clock pins hung on ``sg13g2_buf_4`` leaves. ``hang_macro_clocks``
        and ``hang_sram_clocks`` count pins, not load. The engine hangs
@@ -329,9 +332,10 @@ column says where the test or run stands today.
      - SRAM group rows of the own clock report. Engine and top sign-off
        hold at the SRAM inputs at the fast corner. The slew query of
        DR-17 at the SRAM clock pins.
-     - partly fixed: each leaf is sized after its SRAM pins hang, as
-       DR-17's stepping runs then. The engine's repair after the tree has
-       no SRAM hold uncertainty, as in release 1.1; its sign-off hold is
+     - closed, since release 1.3 was not released and its work stopped.
+       Its flow fixed this in part: it sized each leaf after its SRAM pins
+       hung, but the engine's repair after the tree had no SRAM hold
+       uncertainty, as in release 1.1. The engine's sign-off hold was
        +0.046 ns in run R13 preview
    * - DR-20
      - Power arithmetic of the block. The engine's estimate at the tree
@@ -353,8 +357,56 @@ column says where the test or run stands today.
        at both levels.
      - The clock power estimate on both release 1.3 tree stage databases.
        Sign-off's ``power_mw`` goals at both levels.
-     - passes in run R13 preview: engine 19.48 mW at sign-off (clock
+     - closed, since release 1.3 was not released and its work stopped.
+       Run R13 preview met both goals: engine 19.48 mW at sign-off (clock
        4.89 mW), block 93.82 mW with the second top
+   * - DR-21
+     - Registers written while ``rst_n`` is held (CFAR 0x0208_0011 at
+       92 ns, ``STRIDE`` 39412 at 135 ns, ``rst_n`` released at 392 ns)
+       never reach the first detections. The fabric's request raised before
+       or during the core reset stays high with the snapshot of that moment,
+       because only an acknowledge or ``frst_n`` clears it. The core takes
+       that snapshot on leaving reset, sets ``core_ready`` and accepts
+       descriptors with stride 1 and the reset CFAR, and with
+       ``CTRL.enable`` written 0 it still accepts them.
+     - serious
+     - The fabric side withdraws its request while it sees the core in
+       reset and starts a snapshot only once it sees the core running
+       again, so the first snapshot after a core reset is sampled after the
+       core left it. ``core_alive_seen`` is cleared at once by the core
+       reset, so the request is withdrawn long before the core samples it.
+     - ``make cfg-sync-reset``: fabric writes, ``CTRL.enable`` 0 included,
+       while the core is held in reset, checking the core's first copy and
+       ``core_ready``. ``make cfg-sync-reset-bad`` fails the unmended
+       request logic.
+     - passes
+   * - DR-22
+     - After ``frst_n`` alone, with the core idle after four detections,
+       reads of ``DETECTIONS``, ``TARGETS`` and ``STATUS`` in the first
+       three ``fclk`` cycles give 0, 0 and ``core_ready`` 0. The fabric's
+       status copy and its core alive synchroniser were cleared by
+       ``frst_n``, and the copy was reloaded only by the next status
+       handshake.
+     - minor
+     - The fabric side of the status crossing follows the core reset alone.
+       ``frst_n`` leaves it running, so the copy shows the core's status
+       through a fabric reset and from the first cycle after it.
+     - ``make cfg-sync-reset`` checks the status copy in every ``fclk``
+       cycle during and after ``frst_n``. ``make cfg-sync-reset-bad`` fails
+       the unmended status side.
+     - passes
+   * - DR-23
+     - With ``tgt_ready`` low, one detection of four records reads ``busy``
+       0 once its last read is issued, while all four records still wait.
+       The merger freed the slot at its last read and judged ``busy`` from
+       the slot pointers alone.
+     - minor
+     - ``busy`` also stays 1 while the merger holds a credit, that is while
+       a record has been read and not yet sent.
+     - ``make busy-status``: ``STATUS`` read 3,000 cycles after the
+       detection with ``tgt_ready`` low, then after the last record has
+       left. ``make busy-status-bad`` fails the unmended merger.
+     - passes
 
 Changes since the review
 ------------------------
@@ -501,25 +553,26 @@ them has had an independent review yet.
      - The own clock report and sign-off on R9: every clock row at least
        0.02 ns inside its limit but the view agreement; the top's hold is
        +0.013 ns at a scan input, listed as not met.
-   * - Release 1.3 never makes a clock leaf smaller after the tree. Leaves
-       whose pins see more than 0.16 ns of slew at the slow corner are
-       stepped up, moved among their loads or split, once the SRAM clock
-       pins hang on them.
+   * - Release 1.3's flow made no clock leaf smaller after the tree.
+       Leaves whose pins saw more than 0.16 ns of slew at the slow corner
+       were stepped up, moved among their loads or split, once the SRAM
+       clock pins hung on them. Release 1.3 was not released and its work
+       stopped.
      - The plan first shrank the gated leaves to ``sg13g2_buf_4``, which
        saved 0.45 mW in the engine's estimate but spread its registers to
        0.246 ns and slowed scattered leaves past the slew limit (DR-16,
        DR-17).
      - Run R13 preview: engine spread 0.238 ns, latest pin slew 0.151 ns in
        the engine and 0.133 ns at the top at the tree stage.
-   * - Release 1.3's top keeps release 1.1's pins, placed from its
-       footprint and fixed, and its frozen check starts from a database of
-       that footprint with release 1.1's core area.
+   * - Release 1.3's top kept release 1.1's pins, placed from its
+       footprint and fixed, and its frozen check started from a database
+       of that footprint with release 1.1's core area.
      - The pin placer runs again at placement and follows the netlist, and
        on release 1.3's netlist it moved 86 pins. A DEF start gives the
        rows' extent as the core, the spine alone at the top.
      - Sign-off's frozen check (ports, pins, outline) at both levels.
-   * - Release 1.3's top ECO repairs setup on sign-off's extraction to
-       0.05 ns before it reroutes.
+   * - Release 1.3's top ECO repaired setup on sign-off's extraction to
+       0.05 ns before it rerouted.
      - At global routing of R13 preview the descriptor inputs into
        ``u_desc_queue`` read 0.27 ns short on the router's estimate, which
        its repair could not mend.

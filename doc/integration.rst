@@ -11,30 +11,24 @@ clock it, connect it and close timing around it.
 Views
 -----
 
-``make handoff`` writes release 1.1's hand-off. Release 1.2 (``ID``
-0x4143_0101, signed off in run R12) changes only the top's metal and vias
-on spare cells, and keeps every port, pin, the outline and the clock tree.
-Its GDS, netlist, parasitics and Liberty views differ from release 1.1's.
-Its LEF differs in one figure, the diffusion area on ``ahb_readyout``'s
-pin (0.7086 against 0.3927 um2), since a spare buffer drives that port in
-place of the tie cell (runs R11 preview and R12; in R10 preview, which had
-no wait state, the LEF was release 1.1's). Its functional constraints are
-``angle_cfar_spare_eco_func.sdc``, which reads release 1.1's
-``angle_cfar_func.sdc`` and adds one false path (the interface
-description's wait state on a ``STRIDE`` write makes it false). In release
-1.2 ``ahb_readyout`` is no longer constant: connect it to your AHB-Lite
-interconnect's HREADY multiplexer, as the protocol asks. ``make
-handoff-spare-eco`` writes release 1.2's hand-off into
-``build/handoff_spare_eco``, laid out as below, with the same engine views
-and the changed top's.
+``make handoff`` writes the hand-off of release 1.4 (``ID`` 0x4143_0101).
+Release 1.4 has release 1.2's function with three mends of reset and status
+behaviour (interface description, Releases). Both levels are laid out anew
+from synthesis by release 1.1's flow, and the engine's RTL is release 1.1's.
+The top's LEF is that of a new layout. Its outline and the edges and layers
+of its pins come from the same floorplan as release 1.1's, and its pin
+positions and antenna values are the new layout's (run R14). Its
+constraints are release 1.1's ``angle_cfar_func.sdc`` and
+``angle_cfar_shift.sdc``, with no timing exception for the ``STRIDE``
+write. As from release 1.2, ``ahb_readyout`` is not constant: connect it to
+your AHB-Lite interconnect's HREADY multiplexer, as the protocol asks.
 
-Release 1.3 is not released yet. Its views will differ from release 1.2's
-in every GDS, netlist, parasitics file and Liberty view of both levels,
-and its LEFs in the antenna values, while sign-off's frozen check holds
-their outline, ports and pin shapes to release 1.1's. ``make handoff-lp``
-writes them into ``build/handoff_lp``, and ``make handoff-compare-lp``
-lists what differs from release 1.2's and fails if a LEF's size, pins or
-pin shapes differ.
+Release 1.2 changed only the top's metal and vias on spare cells of release
+1.1's layout (run R12). Its hand-off was written by ``make
+handoff-spare-eco`` at its commit, 7bab84c, into ``build/handoff_spare_eco``,
+with release 1.1's engine views and the changed top's. Its flow now runs
+only at commit f1563be, since ``rtl/`` carries its change and its patch no
+longer applies. Release 1.3 was not released.
 
 ``make handoff`` writes the hand-off of both levels into ``build/handoff/``,
 one folder for each level and one for the reports. The LEF abstract and the
@@ -106,7 +100,8 @@ Pin map
 
 Every signal pin is on Metal2 (north and south edges) or Metal3 (west edge).
 The east edge has no signal pin. Positions are the pin centres along the
-edge, from the south-west corner.
+edge, from the south-west corner. Release 1.4's pins keep these edges and
+layers, and its LEF gives their positions (run R14).
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +150,9 @@ pins, and both levels are on the one 1.2 V supply.
 The static IR drop was judged with the block fed over every strap pin, as
 sign-off takes a block's supply pins. In run R7 the top read 0.033% on
 ``VDD`` and 0.052% on ``VSS``, and the engine of E8 0.034% and 0.035%, or
-0.067% and 0.087% for both levels together against 3%. If your grid feeds
-fewer straps, repeat the analysis with the feed points that it gives.
+0.067% and 0.087% for both levels together against 3%. Release 1.4 reads
+(run R14). If your grid feeds fewer straps, repeat the analysis with the
+feed points that it gives.
 
 Clocks
 ------
@@ -186,9 +182,10 @@ side of the register handshake, and is asynchronous to ``clk``.
      - 1.710
 
 Balance your clock to the mean engine register arrival, which every port
-budget counts from. The clock report in the hand-off gives the figures per
-engine instance and SRAM group. The port arcs of the Liberty views carry the
-block's clock latency, so you time the ports from them directly. The
+budget counts from. The table gives run R7's layout. The clock report in
+the hand-off gives release 1.4's figures per engine instance and SRAM group
+(run R14). The port arcs of the Liberty views carry the block's clock
+latency, so you time the ports from them directly. The
 ``min_clock_tree_path`` and ``max_clock_tree_path`` attributes of ``clk`` in
 the top's views are the earliest and latest register arrival without
 derates, measured by the view writer, because the timing model writer took
@@ -198,35 +195,38 @@ Port budgets
 ------------
 
 Each interface has a port budget, counted from the mean clock arrival at the
-block's registers. The budget is the part of the period that the block
-takes, and your logic gets the rest. Both directions of an interface carry
-the same budget.
+block's registers. The budget is what your logic and wire may take outside
+the block, and the constraints apply it as the input or output delay of
+every port of the interface. The block takes the rest of the period, less
+the 0.21 ns of setup uncertainty. Both directions of an interface carry the
+same budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Budget inside the block
+     - Budget outside the block
      - Reason
    * - ``desc_``
      - 2.5 ns in and out
-     - The upstream detector adjoins the west edge, so its wire is short and
-       it keeps the larger part of the period for its own output logic.
+     - The upstream detector adjoins the west edge, so its output logic and
+       short wire need only 2.5 ns, and the block takes the larger part of
+       the period.
    * - ``gth_req_``, ``gth_rd_``
      - 3.9 ns in and out
-     - The spectrum memory sits across the die, and its wire needs most of
-       the other half of the period.
+     - The spectrum memory sits across the die, so its registers and long
+       wire get more than half of the period.
    * - ``tgt_``
      - 3.2 ns in and out
-     - The record consumer is near the north edge. Your side gets 3.9 ns for
-       its capture register and a short wire, and the block needs 3.2 ns
-       from its merger registers to the north pins.
+     - The record consumer is near the north edge. It gets 3.2 ns for its
+       wire and capture register, and the block takes the rest from its
+       merger registers to the north pins.
    * - ``ahb_``
      - 5.7 ns of the 14.285 ns ``fclk`` period
      - The slave answers in the address phase's next cycle (from release
-       1.2 a write to ``STRIDE`` waits one cycle more), so the address
-       decode and the read multiplexer sit inside the block. Your
-       interconnect keeps 8.6 ns for its own decode and multiplexer.
+       1.2 a write to ``STRIDE`` waits one cycle more). Your interconnect's
+       decode and multiplexer get 5.7 ns, and the block's address decode
+       and read multiplexer take the rest.
    * - ``scan_``, ``test_mode``, ``frst_n``
      - 40% of the period of their clock
      - Scan ports go to a tester through your test logic, and ``frst_n`` is
@@ -323,11 +323,11 @@ What was not run or is estimated
 --------------------------------
 
 * The IR figure assumes every TopMetal2 strap pin is fed.
-* In run R9 every row of the clock budget is met, each at least 0.02 ns
-  inside its limit but the engine's agreement with its views (0.011 ns
-  against 0.02 ns). The top's hold at sign-off is +0.013 ns, at
-  ``scan_in[17]``, so a metal change near chain 17's first flop should be
-  timed for hold before it is taped out.
+* In run R9, release 1.1's layout, every row of the clock budget was met,
+  each at least 0.02 ns inside its limit but the engine's agreement with its
+  views (0.011 ns against 0.02 ns), and the top's hold at sign-off was
+  +0.013 ns, at ``scan_in[17]``. Release 1.4's clock rows and hold are
+  (run R14).
 * Each level carries spare cells for a metal-only change (specification,
   Spare cells). The top's spare flops and the engines' are clock tree sinks
   and are held at 0.

@@ -167,18 +167,19 @@ The memory sends a word only against a credit. The block holds 16 credits:
    ``gth_req_ready`` high on any edge, whether or not a request is
    transferred on it. It then grants the 16 starting credits, one
    pulse per cycle on ``gth_rd_credit`` in each cycle that rule 3 leaves
-   free.
-3. The block returns one credit for every word, in the cycle in which the word
-   is written into an engine's spectrum memory.
+   free. The first starting pulse is in the second cycle after the edge
+   that sampled ``gth_req_ready`` high, unless rule 3 takes that cycle.
+3. The block returns one credit for every word, in the cycle that ends with
+   the edge at which the word is written into an engine's spectrum memory.
 
 The spectrum memory shares ``rst_n``. A core reset makes it drop its
 credits, the row requests it has accepted and the words it has not yet sent,
 and it raises ``gth_req_ready`` only once it can count credits again. A word
 that arrives without a credit, or while the core is in reset, is a protocol
-error and its effect is undefined. A word reaches the engine's spectrum memory
-five ``clk`` edges after it is sampled at the port. No stage between them
-stalls, because a detection's row requests are issued only after its engine
-bank and its reorder slot have been reserved.
+error and its effect is undefined. A word is written into the engine's
+spectrum memory four ``clk`` edges after the edge that samples it at the
+port. No stage between them stalls, because a detection's row requests are
+issued only after its engine bank and its reorder slot have been reserved.
 
 Target record
 -------------
@@ -253,7 +254,7 @@ with no wait state but for a write to ``STRIDE`` from release 1.2 (see
      - ``STRIDE``
      - RW
      - 0x0000_0001
-     - [15:0] row stride of the spectrum memory, never 0 in release 1.2
+     - [15:0] row stride of the spectrum memory, never 0 from release 1.2
        (see `Releases`_).
    * - 0x0C
      - ``STATUS``
@@ -265,7 +266,8 @@ with no wait state but for a write to ``STRIDE`` from release 1.2 (see
      - ``DETECTIONS``
      - RO
      - 0
-     - Detections completed since the core reset, modulo 2\ :sup:`32`.
+     - Detections that have sent their last record, or were passed with no
+       record, since the core reset, modulo 2\ :sup:`32`.
    * - 0x14
      - ``TARGETS``
      - RO
@@ -279,21 +281,29 @@ with no wait state but for a write to ``STRIDE`` from release 1.2 (see
 
 A write to ``CFAR`` with ``guard`` above 2, ``train`` of 0 or above 4, or
 ``guard + train`` above 4 is ignored as a whole and sets ``param_error``.
-``busy`` is 1 while a descriptor is queued or a detection is in flight.
-``core_ready`` is 1 once the core has left reset and has received the
-registers at least once since. While the core is in reset, ``queue_level``,
-``busy``, ``core_ready``, ``DETECTIONS`` and ``TARGETS`` read 0. Unused bits
-of every register read 0. ``queue_level``, ``busy``, ``DETECTIONS`` and
-``TARGETS`` are sampled in the core domain and reach the fabric side a few
-cycles late, so a read gives a recent value, not the current one. The fields
-of one ``STATUS`` read are sampled in the same core cycle.
+The value judged is ``CFAR`` after the written byte lanes have replaced
+their bytes. A ``STATUS`` read right after a write shows the
+``param_error`` that the write left.
+
+``busy`` is 1 while a descriptor is queued or a detection has not yet sent
+its last record. ``core_ready`` is 1 once the core has left reset and has
+received the registers at least once since. While the core is in reset,
+``queue_level``, ``busy``, ``core_ready``, ``DETECTIONS`` and ``TARGETS``
+are 0. These fields are sampled in the core domain and reach the fabric
+side at most 9 ``fclk`` plus 6 ``clk`` cycles (12 ``fclk`` cycles) late,
+the 0s of a core reset too, so a read gives a value that the core held
+within that time before the read's address phase. The fields of one
+``STATUS`` read are sampled in the same core cycle. Unused bits of every
+register read 0.
 
 Releases
 ~~~~~~~~
 
-The two releases differ in the value of ``ID``, in a write that would set
-the stride to 0, and in a wait state on every write to ``STRIDE``. You can
-tell them apart by reading ``ID``.
+Releases 1.2 and 1.4 differ from release 1.1 in the value of ``ID``, in a
+write that would set the stride to 0, and in a wait state on every write to
+``STRIDE``. Reading ``ID`` tells release 1.1 from the later ones. Releases
+1.2 and 1.4 read the same ``ID``, so software cannot tell them apart by
+``ID``. Release 1.3 was not released.
 
 .. list-table::
    :header-rows: 1
@@ -306,12 +316,12 @@ tell them apart by reading ``ID``.
      - Taken. Every row request of a detection then names the base row, so
        all sixteen rows are the same row and detections find no target.
    * - 0x4143_0101
-     - 1.2
+     - 1.2 and 1.4
      - Ignored as a whole, and sets ``param_error``, as an illegal ``CFAR``
        write does.
 
 The value that is judged is the stride after the written byte lanes have
-replaced their bytes. In release 1.2 a byte write of 0 is therefore taken
+replaced their bytes. From release 1.2 a byte write of 0 is therefore taken
 while the other byte of the stride is nonzero, and refused when it is 0 too.
 A write to bytes 2 and 3 of ``STRIDE`` alone leaves the stride as it is and
 is never refused.
@@ -325,13 +335,24 @@ returns the register as the write left it, ``param_error`` included, and a
 read right after any other write still returns the written value, as in
 release 1.1. Your interconnect must return ``ahb_readyout`` to ``ahb_ready``
 as AHB-Lite requires. Apart from the wait state and the refusal, a write to
-``STRIDE`` behaves the same in both releases.
+``STRIDE`` behaves the same in every release.
 
-Release 1.3 has release 1.2's registers, wait state and function, and
-reads ``ID`` 0x4143_0101 as release 1.2 does, so software cannot tell the
-two apart, and has no need to. It is a new layout of both levels in release
-1.1's footprint, with clock trees built for power, and draws less power
-(integration notes, Views).
+Release 1.4 has release 1.2's registers and function, and this
+description gives its behaviour. Release 1.2 differs from it in three
+points of reset and status behaviour:
+
+* Registers written while ``rst_n`` is held reach the first detections
+  after the core reset in release 1.4, and a ``CTRL.enable`` of 0 written
+  then keeps ``desc_ready`` low. In release 1.2 the core could take a
+  snapshot sampled before those writes and accept descriptors with it, even
+  after ``CTRL.enable`` had been written 0.
+* In release 1.4 ``STATUS``, ``DETECTIONS`` and ``TARGETS`` read the core's
+  status from the first ``fclk`` cycle after ``frst_n``. In release 1.2
+  they could read 0, with ``core_ready`` 0, in the first cycles after
+  ``frst_n``, until the next status crossing.
+* In release 1.4 ``busy`` stays 1 until the last record of a detection has
+  been sent. In release 1.2 it could read 0 while records already read from
+  the reorder SRAMs still waited for ``tgt_ready``.
 
 Moving the registers between clocks
 -----------------------------------
@@ -341,9 +362,10 @@ core over a four-phase request-acknowledge handshake, and starts the next
 snapshot as soon as one has been acknowledged. The core side sends the status
 back the same way. A snapshot takes at most 6 ``fclk`` cycles plus 6 ``clk``
 cycles, so a register write takes effect in the core within 12 ``fclk``
-cycles. A detection takes the CFAR parameters that the core holds when its
-engine is started, and keeps them to the end. A write while detections are in
-flight therefore changes only later detections.
+cycles. A detection takes the CFAR parameters and ``STRIDE`` that the core
+holds when it is dispatched, which can be up to eight detections before its
+rows are requested, and keeps them to the end. A write therefore changes
+only the detections dispatched after it has crossed.
 
 Partition interface
 -------------------
@@ -432,8 +454,10 @@ Shared resources
      - ``desc_ready`` stays low until ``core_ready`` would read 1, so the
        first descriptor always sees the fabric's register values.
    * - Descriptors back to back
-     - The queue takes at least one descriptor every two cycles.
-       ``desc_ready`` is low for one cycle for each read of the queue SRAM.
+     - The queue takes at least one descriptor every three cycles.
+       ``desc_ready`` is low for one cycle for each read of the queue SRAM,
+       and two reads can follow each other while detections are dispatched
+       back to back.
    * - Two engines offer results in one cycle
      - The merger takes one transfer a cycle, by round robin over the
        engines. The other waits with ``res_ready`` low. The order between
@@ -446,8 +470,8 @@ Shared resources
      - Never happens: the vertical pass reads only sums already written. The
        SRAM wrapper's simulation model fails an assertion if it does.
    * - AHB write to ``CFAR`` while detections are in flight
-     - Detections already started keep their parameters. Later ones take the
-       new value once it has crossed (see above).
+     - Detections already dispatched keep their parameters. Later ones take
+       the new value once it has crossed (see above).
    * - Descriptor and ``CTRL.enable`` cleared in one cycle
      - The descriptor is taken if ``desc_ready`` was high in that cycle.
 
@@ -477,8 +501,9 @@ while the fabric side is in reset.
      - 2 ``fclk`` cycles
      - Returns ``CTRL``, ``CFAR`` and ``STRIDE`` to their reset values and
        clears ``param_error``. The core keeps working, and takes the reset
-       values as it would take a write. A snapshot that was crossing when
-       ``frst_n`` fell is either taken whole or dropped.
+       values within 12 ``fclk`` cycles of ``frst_n`` rising, as it would a
+       write. A snapshot that was crossing when ``frst_n`` fell is either
+       taken whole or dropped.
    * - Both
      - both lengths
      - Both of the above.

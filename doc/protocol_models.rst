@@ -100,7 +100,7 @@ Size
      - not specified
    * - Routing queue
      - 2
-     - 2 (see Rules)
+     - 8, the reservation table (see Rules)
    * - Core resets after power-on
      - 0 or 1
      - any
@@ -232,9 +232,13 @@ What the model leaves out
   does not. The RTL must show that the round trip fits.
 * Values and addresses. Descriptor fields, ``base + r * STRIDE`` and the
   word contents are replaced by the identity that each word carries.
-* Sizes beyond those in the table. The routing queue is 2 deep, the memory
-  holds 2 requests, 2 credits are fewer than the words of one detection, and
-  one reset at most follows power-on.
+* Sizes beyond those in the table. The model's routing queue has 2
+  entries, the memory holds 2 requests, 2 credits are fewer than the words
+  of one detection, and one reset at most follows power-on.
+* Dispatch ahead of the row requests. The model's dispatch also waits while
+  the previous detection's rows are still being requested, so a
+  detection's row requests start when it is dispatched. The RTL dispatches
+  ahead of the row requests (rule 6).
 * Results as bursts of ``max(res_count, 1)`` transfers, ``tgt_ready``
   (modelled only as a merger that may wait), reorder-bank conflicts,
   ``CTRL.enable``, the CFAR parameters and everything on ``fclk``.
@@ -251,7 +255,8 @@ specification. Rules 2, 3, 5 and 8 each have a variant that fails without
 them. The deadlock of rule 3 was found by the first run of the model, in
 which the flag was set only by a separate sample of ``gth_req_ready``. The
 other rules are choices that the model rests on, where the interface
-description leaves the behaviour open.
+description leaves the behaviour open. Rule 6 gives the RTL's reservation
+table, which the model reduces to its routing queue.
 
 1. The block keeps one count of the credits it owes the memory. ``rst_n``
    sets it to 16, and every word written into an engine bank adds one. The
@@ -281,17 +286,19 @@ description leaves the behaviour open.
    and output registers and the spine. Too short a hold-off sends a third
    ``disp_start`` to an engine whose banks are both taken (run
    ``no_hold_off``).
-6. The gather routes words through an in-order queue of dispatched engines.
-   The 256th word of a detection removes its entry. Dispatch waits while
-   the previous detection's rows are still being requested or the queue is
-   full. Two entries are enough for one word per cycle, because the next
-   detection's rows can be requested while the previous one's words arrive.
+6. The gather keeps the dispatched detections in an in-order reservation
+   table of eight entries, as many as the engines have banks, each with the
+   detection's engine, base row and stride. It requests the rows of one
+   entry after another and routes the words to the engine of the oldest
+   entry. The 256th word of a detection removes its entry. Dispatch waits
+   only for a free entry, a free engine bank and a reorder slot, so up to
+   eight detections are dispatched before their rows are requested.
 7. Reorder slots are taken in sequence order and freed when the merger has
    sent the detection's last record, or has passed a detection with no
    record. Dispatch waits for the slot.
-8. ``rst_n`` clears the descriptor queue, the routing queue, the request
-   state, the slots, the ready flag and the credit count (set back to 16
-   owed). The spectrum memory must drop its accepted row requests and its
+8. ``rst_n`` clears the descriptor queue, the reservation table, the
+   request state, the slots, the ready flag and the credit count (set back
+   to 16 owed). The spectrum memory must drop its accepted row requests and its
    unsent words as well as its credits. A memory that answers a request
    accepted before the reset delivers a word that no detection expects (run
    ``memory_keeps_requests``).

@@ -103,11 +103,12 @@ Data flow and throughput
 
 A descriptor enters the 256-entry queue (``desc_queue`` on ``u_desc_mem``).
 The dispatch unit takes the oldest descriptor once an engine has a free fill
-bank and the merger has a free reorder slot. It reserves both, sends the
-engine ``disp_start`` with the slot number, the indices and the CFAR
-parameters that the core holds at that moment, and hands the detection to the
-gather unit. Only then does the gather unit issue the detection's 16 row
-requests. The words that come back are routed to the reserved engine in
+bank, the merger has a free reorder slot and the gather unit has a free entry
+in its reservation table. It reserves all three, sends the engine
+``disp_start`` with the slot number, the indices and the CFAR parameters that
+the core holds at that moment, and hands the detection to the gather unit.
+Only then does the gather unit issue the detection's 16 row requests, in
+dispatch order. The words that come back are routed to the reserved engine in
 arrival order, addresses 0 to 255.
 
 A word takes exactly five ``clk`` edges from the port to the engine's spectrum
@@ -135,10 +136,11 @@ SRAM, with no stage that can stall:
      - SRAM write
      - ``u_spec0`` or ``u_spec1``
 
-The credit for a word is returned in the cycle of edge 5. With the memory's
-own register on each side, a credit comes back about seven cycles after its
-word left, so 16 credits leave the memory never waiting for one at one word a
-cycle, with room for nine more cycles of memory latency.
+``gth_rd_credit`` is high in the cycle that ends with edge 5, so the memory
+samples a word's credit four edges after the block's port register took the
+word. With the memory's own register on each side, a credit comes back about
+seven cycles after its word left, so 16 credits leave the memory never waiting
+for one at one word a cycle, with room for nine more cycles of memory latency.
 
 One detection is 256 words, so the gather port sets the rate at one detection
 every 256 cycles. The four engines take detections in turn, so an engine has
@@ -189,8 +191,7 @@ port, and so are the near ones.
    * - ``clk`` port to each engine's clock pin
      - 2.7 ns, the four pins within 0.1 ns of each other
    * - engine clock pin to its registers and SRAMs
-     - 1.45 ns to the latest from release 1.3 (1.2 ns up to release 1.2),
-       spread at most 0.25 ns
+     - 1.2 ns to the latest, spread at most 0.25 ns
    * - ``clk`` port to every top register and SRAM clock pin
      - within 0.15 ns of the mean engine register arrival (about 3.6 ns)
 
@@ -198,7 +199,7 @@ The worst spread between any two sinks of the core domain is then
 0.1 + 0.25 = 0.35 ns inside the engines, and the top's sinks lie within
 0.15 ns of a mean that sits inside that spread, so the skew stays under
 0.5 ns against the 0.6 ns limit. The largest insertion delay is about
-2.7 + 1.45 = 4.15 ns against 5.1 ns (2.7 + 1.2 = 3.9 ns up to release 1.2). SRAM clock pins are balanced with the
+2.7 + 1.2 = 3.9 ns against 5.1 ns. SRAM clock pins are balanced with the
 registers and never hang on a separate macro tree.
 
 Two steps keep the sinks inside these windows where the tree builder alone
@@ -221,22 +222,13 @@ front of the earlier half to bring the pins together. That puts the pins at
 row and both limits, because the insertion delay and the skew follow from
 the top's sinks and the engine's own spread, not from where the pins lie.
 
-Release 1.3 builds both trees for power, with ``sg13g2_buf_8`` levels and
-``sg13g2_buf_4`` leaves where release 1.1 used ``sg13g2_buf_16`` throughout
-(runs/clock_power_plan_1v3.rst). Each stage is slower, and in run R13
-preview the routed engine's latest register came 1.398 ns after its clock
-pin (mean 1.247 ns, spread 0.238 ns), against 1.173 ns in release 1.1. The
-row from the engine's pin to its latest sink was therefore split again at
-1.45 ns for release 1.3, which leaves 0.05 ns for the step from one routed
-engine to the next. The engine pin's 2.7 ns, the spread and the top's
-window stay, so the skew bound above holds, and the insertion delay rises
-to at most 4.15 ns. Release 1.3's checks read the row from
-``constraints/cfar_engine_lp_budgets.sdc``, and release 1.1's from
-``constraints/cfar_engine_budgets.sdc``.
+Release 1.3 built both trees for power. It was not released and its work
+has stopped. Its development flow allowed 1.45 ns from the engine's clock
+pin to its latest sink, set from the routed engine of run R13 preview.
+Release 1.4 builds release 1.1's trees against the table above.
 
 Every engine instance has the same clock-latency budget, because one
-partition constraint set serves all four. The budget is 1.2 ns (1.45 ns
-from release 1.3) from the
+partition constraint set serves all four. The budget is 1.2 ns from the
 engine's ``clk`` pin to its latest register or SRAM clock pin, at the slow
 corner with extracted parasitics and without derates, with ``clk`` driven
 by the top's ``sg13g2_buf_16``, which gives the engine's first clock buffers
@@ -249,8 +241,12 @@ clock tree paths agree with the engine in place. The view step also records
 the engine's mean register arrival, which is what the top's balance step
 aims at.
 
-``fclk`` and ``frst_n`` serve only the AHB slave and its side of the
-register handshake. ``rst_n`` is synchronised by two registers
+``fclk`` serves only the AHB slave and the fabric side of the register
+handshake. ``frst_n`` resets the slave and the fabric side of the register
+snapshot. The fabric side of the status crossing is cleared by the core
+reset and not by ``frst_n``, so its copy of the status stays current through
+a fabric reset and a read is correct in the first ``fclk`` cycle after it.
+``rst_n`` is synchronised by two registers
 (``u_rst_sync``) and then passes one register per engine, so all engines
 leave reset in the same cycle. In test mode the reset nets behind the
 synchroniser and behind each engine's reset register come straight from the

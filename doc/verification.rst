@@ -11,6 +11,14 @@ detection by detection, through vectors that ``tests/gen_cases.py`` writes
 into ``tests/cases``. You run both with ``make bench``, and each level's
 sign-off runs its testbench on the RTL, on the netlists and under mutation.
 
+The top-level testbench is ``tb/`` with the testbench part of
+``eco/stride_refusal.patch`` applied, and it runs on release 1.4's RTL in
+``rtl/``. ``tb/`` stays release 1.1's and is locked, so ``make
+bench-source`` copies it into ``build/bench_source/tb/``, applies the
+patch's testbench part there, and fails if a hunk is rejected or needs
+fuzz or an offset. The design file names the copy's files. ``make bench``,
+``make signoff`` and CI make the copy before they run the testbench.
+
 Runs
 ----
 
@@ -26,7 +34,9 @@ Runs
    * - ``registers``
      - Register access, byte writes, illegal CFAR writes, the first
        ``fclk`` cycle after ``frst_n``, and ``STATUS`` read at every phase
-       of the status crossing with a lone descriptor queued.
+       of the status crossing with a lone descriptor queued. The
+       ``STRIDE`` refusal, its wait state and ``ID`` (see Release 1.2
+       testbench).
    * - ``directed``
      - The training-sum cases of the design review, peaks at the wrapping
        columns and rows, a peak in row 15, and ties.
@@ -59,7 +69,9 @@ The top's sign-off in run R9, the release build of release 1.1, gave 100%
 of lines and 99.4% of branches, and caught 29 of 30 mutants over all modules
 and 17 of 20 in control logic. The three branches not reached are the
 test-mode arms of the reset bypasses, which the functional bench never
-selects, and one arm of the engine sequencer.
+selects, and one arm of the engine sequencer. The top's sign-off of release
+1.4 gave (run R14) of lines and (run R14) of branches, and caught (run R14)
+mutants over all modules and (run R14) in control logic.
 
 Four of the top's mutants survive. Each changes nothing that can be seen at
 the ports, for the reason given.
@@ -203,26 +215,63 @@ more survives for the same reason.
        fourth. Refine is busy through the 14 drain cycles after the pass,
        so the value also holds until the pipeline is empty.
 
+Register crossing bench
+-----------------------
+
+``tests/cfg_sync_reset_tb.sv`` drives ``cfg_sync`` alone in Icarus, with a
+model of the snapshot windows of both sides, at the 7.142 ns ``clk`` and the
+14.285 ns ``fclk``. ``make cfg-sync-reset`` runs it twice, the second time
+at a 40 ns ``fclk`` with ``rst_n`` held 12 ``clk`` cycles (design review,
+DR-14). It prints its trials and worst figures as it goes, and checks:
+
+* ``frst_n`` asserted in every ``fclk`` cycle of a register crossing and
+  ``rst_n`` in every ``clk`` cycle of a status crossing, at four points in
+  the cycle. Every copy must be a whole old, new or reset value, and the
+  guard and training pair must stay legal (DR-13).
+* Registers written before and during a core reset, ``CTRL.enable`` 0 among
+  them, and writes after a fabric reset inside a core reset. The snapshot
+  that ``core_ready`` rises with must be one that the fabric held after the
+  core left reset, within 12 ``fclk`` cycles of leaving it, and the core's
+  enable must stay 0 after a release with ``CTRL.enable`` 0 (DR-21).
+* Long fabric resets while the core's status changes. The fabric's status
+  copy is checked in every ``fclk`` cycle of the reset and after it. It
+  must be no older than 9 ``fclk`` plus 6 ``clk`` cycles, and must equal the
+  core's status where that has stayed the same (DR-22).
+
+``make cfg-sync-reset-bad`` runs the bench on broken copies of
+``cfg_sync`` and passes only if the bench fails on each of them: four whose
+snapshot registers are loaded in every cycle or cleared by a reset, two that
+start a snapshot or keep the request while the core is in reset, and two
+that let ``frst_n`` reset the fabric side of the status crossing or clear its
+copy. CI runs both targets.
+
+Busy status test
+----------------
+
+``make busy-status`` runs ``tests/busy_tb.sv``, a directed test of the
+whole top on release 1.4's RTL in Verilator, with the testbench models of
+``build/bench_source/tb/``. It sits in ``tests/`` because ``tb/`` is
+locked. One descriptor is offered whose spectrum gives four records at the
+reset CFAR value, with ``tgt_ready`` held low. 3,000 cycles after the
+descriptor was taken, all 256 words must have been gathered and the first
+record offered, none sent, and ``STATUS`` must read ``busy`` 1. The records
+are then let out one at a time and checked against the reference model's,
+and ``STATUS`` is read after each: ``busy`` must stay 1 until the last record has been sent
+and read 0 after it. ``DETECTIONS`` and ``TARGETS`` must then read 1 and 4.
+``make busy-status-bad`` runs the test on a copy of ``merger.sv`` whose
+``busy`` follows the slot pointers alone, as in release 1.2, and passes only
+if the test fails (design review, DR-23). CI runs both targets.
+
 Release 1.2 testbench
 ---------------------
 
-Release 1.2 refuses a ``STRIDE`` write that would set the stride to 0, holds
-the data phase of every ``STRIDE`` write for one wait state, and its ``ID``
-reads 0x4143_0101 (Interface, Releases).
-Release 1.1's RTL and testbench stay as they are, so that its database can
-still be rebuilt, and the change to both is one patch,
-``eco/stride_refusal.patch``. ``make spare-eco-source`` copies ``rtl/`` and
-``tb/`` into ``build/spare_eco/source``, applies the patch there, and fails
-if a hunk is rejected or needs fuzz or an offset. It then writes the copy's
-design file, in which every RTL and testbench path points into the copy.
-Sign-off reads the paths of a design file from the project root, not from
-the file's folder. Release 1.2 is judged by ``signoff/angle_cfar_spare_eco.toml``.
-
-The patch extends the ``registers`` run, so there are still 11 runs. The
-register shadow of the testbench refuses a zero stride as the interface
-description says, and after each write the run reads ``STRIDE`` and
-``param_error``. After each refused write it clears ``param_error`` by
-writing 1 to it and checks that it reads 0. The run checks these cases:
+Release 1.2's testbench is now the top's testbench. The testbench part of
+``eco/stride_refusal.patch`` extends the ``registers`` run, so there are
+still 11 runs. The register shadow of the testbench refuses a zero stride as
+the interface description says, and after each write the run reads
+``STRIDE`` and ``param_error``. After each refused write it clears
+``param_error`` by writing 1 to it and checks that it reads 0. The run
+checks these cases:
 
 * Word writes of 0 and of 0xFFFF_0000 and a lower halfword write of 0 are
   refused.
@@ -245,139 +294,49 @@ The patch also changes the AHB master model. It drives ``ahb_ready`` from
 data of a transfer while the slave waits, and checks at every ``fclk`` edge
 that ``ahb_readyout`` is 0 in the first cycle of the data phase of a
 ``STRIDE`` write and 1 in every other cycle, and that no address phase is
-taken while it is 0. That last assertion is the testbench's half of the
-changed top's one timing exception (see Changed top's false path). Each
-run's summary gives the wait states it saw: 26 in ``registers``, 1 in each
-of the four runs that write ``STRIDE`` once (``random`` from three seeds and
-``reset_fabric``), and 0 in the six runs that do not write it (run of
-``make spare-eco-source`` and the sign-off command in the table below).
+taken while it is 0. Each run's summary gives the wait states it saw. In run
+R11 preview there were 26 in ``registers``, 1 in each of the four runs that
+write ``STRIDE`` once (``random`` from three seeds and ``reset_fabric``),
+and 0 in the six runs that do not write it. The error messages of these
+checks begin with ``zero STRIDE``, ``ID`` or ``ahb_readyout is``, or name
+the detections after a refused write.
 
-The error messages of these checks begin with ``zero STRIDE``, ``ID`` or
-``ahb_readyout is``, or name the detections after a refused write. The
-table gives the sign-off runs of the patched copy, on CPUs 0 to 5 for run
-R11 preview, and, for comparison, of release 1.1, on CPUs 8 to 13.
+Release 1.2 itself was judged on a patched copy of release 1.1's ``rtl/``
+and ``tb/``, by release 1.2's flow, which now runs only at commit f1563be.
+In run R11 preview its sign-off passed 11 of 11 runs with 100% of lines
+(1,197) and 99.4% of branches (513 of 516), and caught 29 of 30 mutants and
+17 of 20 in control logic. It kept release 1.1's four survivors (see
+Coverage and mutants) and no other, and the ``registers`` run caught both
+mutants drawn in the new zero check. In the same run, ``make
+spare-eco-bench-1v1`` ran the patched testbench on release 1.1's netlists,
+where it must fail, and it failed in ``registers``, ``random`` and
+``reset_fabric`` with errors of the new checks alone. Sign-off's gate
+simulation passed the patched testbench on the changed top (22 of 22
+items), and its equivalence check proved the changed top equal to the
+patched RTL's synthesis (6 of 6 items).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Command
-     - Runs passed
-     - Lines
-     - Branches
-     - Mutants, all
-     - Mutants, control
-     - Time
-   * - ``signoff run signoff/angle_cfar_spare_eco.toml -j 6 --out
-       build/spare_eco/function --only lock,design,bench,coverage,mutants``
-       (release 1.2)
-     - 11 of 11
-     - 100% (1,197)
-     - 99.4% (513 of 516)
-     - 29 of 30
-     - 17 of 20
-     - 315 s
-   * - ``signoff run signoff/angle_cfar.toml -j 6 --out
-       build/spare_eco/function_1v1 --only design,bench,coverage,mutants``
-       (release 1.1)
-     - 11 of 11
-     - 100% (1,194)
-     - 99.4% (511 of 514)
-     - 29 of 30
-     - 17 of 20
-     - 321 s
-
-The 11 runs take 6.0 s of simulation on the patched copy and 7.3 s on
-release 1.1. The three branches not reached are the same in both. The
-patched copy's run keeps release 1.1's four survivors (see Coverage and
-mutants) and has no other; its draw differs from release 1.1's in the
-mutants of ``ahb_regs``, two of which it draws in the new zero check of the
-merged stride (a lane select stuck at 0, and the zero flag of the low write
-data byte stuck at 0), and the ``registers`` run catches both. An earlier
-form of the patch, with the zero check inside the case statement and no wait
-state, was run the same way for run R10 preview (28 of 30 and 17 of 20): its
-one more survivor, mutant 31, ``data_valid`` stuck at 1 in ``data_wrap`` of
-``engine_hpass``, is release 1.1's proved equivalent mutant, whose proof did
-not finish on that copy, and this run did not draw it.
-
-``make spare-eco-bench-1v1`` runs the patched testbench on release 1.1's
-netlists. It runs sign-off's gate simulation under release 1.2's
-configuration with ``-D spare_eco=`` release 1.1's final folder (``eco``)
-and ``-D spare_eco_synth=`` its synthesized netlist (``base/1_2_yosys.v``).
-``eco/bench_1v1_failures.py`` then reads the report and passes only if the
-gate simulation fails and every failing log holds errors of the new checks.
-Run on CPUs 0 to 5 with ``SIGNOFF_CORES=6`` for run R11 preview (49 s), it
-passed. The gate simulation failed in ``registers``, in ``random`` from
-three seeds and in ``reset_fabric``, on both netlists from all four starts
-(10 items, 40 logs), and passed the other 12 items. Every failing log holds
-errors of the new checks alone. In ``registers`` there are 31: the first is
-``ID: register 018 reads 41430100, expected 41430101``, the next are the
-refused writes (``zero STRIDE, word write of 0: register 008 reads
-00000000, expected 00001234``) and the master's ``ahb_readyout is 1,
-expected 0 in the data phase of a STRIDE write`` at each ``STRIDE`` write;
-the run stops on its error limit at 77 us, before the detections after a
-refused write. The four other runs fail once, with the master's error at
-their one ``STRIDE`` write. In a probe on release 1.1's RTL with a copy of
-the R10 preview testbench whose error limit was raised, the detections
-after a refused write requested every row at the base row, as a stride of 0
-gives, and sent fewer records than the model. The script fails, as it
-must, on sign-off's output of the changed top, where the gate simulation
-passes, and on a copy of this run's output with the new checks' lines taken
-out of the logs (both tried again with the checks of the wait state added
-to its patterns).
-
-The patched testbench also passes on the changed layout. In run R11
-preview, sign-off's gate simulation ran every run on the patched RTL's
-synthesis and on the changed top's final netlist, from three random starts
-and from all ones (gatesim 22 of 22 items), and its equivalence check proved
-the changed layout equal to that synthesis (equiv 6 of 6 items). CI runs
-the patched copy's bench, coverage and mutants on every commit (``release
-1.2 bench and mutants``).
-
-Changed top's false path
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2's read multiplexer still reads the stride's next value, which
-now holds the zero check, so the timer sees a one-cycle path from the write
-data through the check to the read data register. No read can take that
-path: the data phase of a ``STRIDE`` write has a wait state, and no address
-phase is taken in it. ``constraints/angle_cfar_spare_eco_func.sdc`` declares
-setup on it false, from ``ahb_wdata`` through the two pins where the check
-enters release 1.1's logic to the data pins of ``ahb_rdata``. Two things
-stand behind it:
-
-* The testbench's AHB master asserts at every ``fclk`` edge that
-  ``ahb_readyout`` is 0 exactly in the data phase of a ``STRIDE`` write, and
-  that no address phase is taken while it is.
-* ``make spare-eco-false-path`` (``flow/scripts/spare_eco_false_path.py``)
-  reads the exception's pins from the constraints file and the changed
-  layout's netlist, and asks Z3, for each read data register, for inputs
-  and a state under which its next state differs between the netlist and a
-  copy in which the two pins see other write data, while a low
-  ``ahb_readyout`` comes with a low ``ahb_ready``. It must find none. Asked
-  again without that assumption, it must find some, or the pins would carry
-  no write data at all. As a bad input, the same exception through
-  ``_09186_/A``, where the next value of ``CTRL``'s enable enters the read
-  multiplexer (a true path), must fail the proof. In run R11 preview all
-  three came out as they must: 32 of 32 registers free of the write data
-  through the pins, 17 reached without the assumption, and ``ahb_rdata[0]``
-  reached through ``_09186_/A``.
+Release 1.2's changed top kept release 1.1's read multiplexer, which reads
+the stride's next value and with it the zero check, so its constraints
+(``angle_cfar_spare_eco_func.sdc``) declared setup false from
+``ahb_wdata`` through the two pins where the zero check entered release
+1.1's logic to ``ahb_rdata``, since no address phase is taken in the wait
+state. ``make spare-eco-false-path`` proved with
+Z3 on the changed layout's netlist that no read data register takes write
+data through those pins while the wait state is kept, and failed, as it
+must, on a true path (run R11 preview: 32 of 32 registers free). Release
+1.4 synthesises the zero check with the rest of the slave and its
+functional constraints declare no false path, so sign-off's setup check
+at the top times that path (run R14). The master's check of the wait state
+stays in the testbench.
 
 Release 1.3 testbench
 ---------------------
 
-Release 1.3 is release 1.2's function, so it has no testbench of its own.
-The engine's configuration, ``signoff/cfar_engine_lp.toml``, names the
-engine's design file and testbench (``designs/cfar_engine.json``), and the
-top's, ``signoff/angle_cfar_lp.toml``, names release 1.2's patched design
-file and testbench in ``build/spare_eco/source``. The testbench, the test
-vectors and release 1.2's patch are locked, so the power that sign-off
-reads comes from the same workload as release 1.1's and 1.2's. CI runs the
-testbenches, coverage and mutants once, under the engine's and release
-1.2's configurations, and only ``lock`` and ``design`` under release 1.3's.
-Sign-off's gate simulation runs the patched testbench on release 1.3's
-netlists, and its equivalence check compares them with the synthesis of
-the patched RTL. Both passed at both levels in run R13 preview (the
-engine and the second top), which is the last run of release 1.3 so far.
+Release 1.3 was not released and its work has stopped. It had release 1.2's
+function and no testbench of its own. In run R13 preview, sign-off's gate
+simulation passed release 1.2's patched testbench on its netlists at both
+levels (the engine and the second top), and its equivalence check proved
+them equal to the synthesis of the patched RTL.
 
 Own sign-off checks
 -------------------
@@ -466,13 +425,12 @@ where the clock report and the budget report missed three figures, are in
        unknown.
      - An RTL copy whose ``gth_rd_credit`` register has lost its reset.
    * - Register crossing resets, ``tests/cfg_sync_reset_tb.sv``
-     - ``frst_n`` asserted in every ``fclk`` cycle of a register crossing
-       and ``rst_n`` in every ``clk`` cycle of a status crossing, at four
-       points in the cycle, at the 14.285 ns ``fclk`` and again at 40 ns
-       with ``rst_n`` held 2 ``fclk`` cycles: every copy is a whole old,
-       new or reset value, and the guard and training pair stays legal
-       (``make cfg-sync-reset``, in CI).
-     - Four broken copies of ``cfg_sync`` (``make cfg-sync-reset-bad``).
+     - Resets of either domain at every cycle of a crossing, register
+       writes during a core reset, and the status copy in every ``fclk``
+       cycle of a fabric reset and after it, at the 14.285 ns ``fclk`` and
+       again at 40 ns (``make cfg-sync-reset``, in CI, and Register
+       crossing bench above).
+     - Eight broken copies of ``cfg_sync`` (``make cfg-sync-reset-bad``).
    * - Scan shift, ``scripts/scan_shift.sh``
      - Random patterns through every chain of both final netlists, at the
        engine alone and at the top through its chain ports into each
