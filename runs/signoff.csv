@@ -1,18 +1,18 @@
 name,figure,value
 angle_cfar,bench_cycles_per_cell,256.2
-angle_cfar,cell_area_um2,364702
+angle_cfar,cell_area_um2,367151
 angle_cfar,core_area_um2,5.50669e+06
 angle_cfar,die_area_um2,5.61073e+06
-angle_cfar,excepted_endpoints,6170
+angle_cfar,excepted_endpoints,6182
 angle_cfar,exceptions,16
-angle_cfar,hold_slack_ns,0.012701
+angle_cfar,hold_slack_ns,0.051763
 angle_cfar,max_delays_ns,23.142
 angle_cfar,period_ns,7.142
-angle_cfar,power_mw,118.34
-angle_cfar,setup_slack_ns,0.096496
-angle_cfar,synth_cells,9204
-angle_cfar,timed_endpoints,19743
-angle_cfar,wire_length_um,1.77491e+06
+angle_cfar,power_mw,119.859
+angle_cfar,setup_slack_ns,0.163666
+angle_cfar,synth_cells,9404
+angle_cfar,timed_endpoints,19576
+angle_cfar,wire_length_um,1.81526e+06
 angle_cfar_lp,bench_cycles_per_cell,256.2
 angle_cfar_lp,cell_area_um2,340733
 angle_cfar_lp,core_area_um2,5.50669e+06
