@@ -15,9 +15,9 @@ Views
 Release 1.4 has release 1.2's function with three mends of reset and status
 behaviour (interface description, Releases). Both levels are laid out anew
 from synthesis by release 1.1's flow, and the engine's RTL is release 1.1's.
-The top's LEF is that of a new layout. Its outline and the edges and layers
-of its pins come from the same floorplan as release 1.1's, and its pin
-positions and antenna values are the new layout's (run R14). Its
+The top's LEF is that of a new layout with release 1.1's outline, and every
+signal pin is fixed where release 1.1 placed it, so only its antenna values
+are new (run R14). Its
 constraints are release 1.1's ``angle_cfar_func.sdc`` and
 ``angle_cfar_shift.sdc``, with no timing exception for the ``STRIDE``
 write. As from release 1.2, ``ahb_readyout`` is not constant: connect it to
@@ -100,8 +100,8 @@ Pin map
 
 Every signal pin is on Metal2 (north and south edges) or Metal3 (west edge).
 The east edge has no signal pin. Positions are the pin centres along the
-edge, from the south-west corner. Release 1.4's pins keep these edges and
-layers, and its LEF gives their positions (run R14).
+edge, from the south-west corner. Release 1.4 keeps release 1.1's pins
+(run R14).
 
 .. list-table::
    :header-rows: 1
@@ -150,9 +150,10 @@ pins, and both levels are on the one 1.2 V supply.
 The static IR drop was judged with the block fed over every strap pin, as
 sign-off takes a block's supply pins. In run R7 the top read 0.033% on
 ``VDD`` and 0.052% on ``VSS``, and the engine of E8 0.034% and 0.035%, or
-0.067% and 0.087% for both levels together against 3%. Release 1.4 reads
-(run R14). If your grid feeds fewer straps, repeat the analysis with the
-feed points that it gives.
+0.067% and 0.087% for both levels together against 3%. In run R14 the top
+reads 0.051% on ``VDD`` and 0.035% on ``VSS``, and the engine 0.036% and
+0.040%, or 0.087% and 0.074% together. If your grid feeds fewer straps,
+repeat the analysis with the feed points that it gives.
 
 Clocks
 ------
@@ -161,7 +162,7 @@ The block owns its clock tree from the ``clk`` port to every register and
 SRAM clock pin in both levels. ``fclk`` clocks only the AHB slave and its
 side of the register handshake, and is asynchronous to ``clk``.
 
-.. list-table:: Clock insertion delay from the ``clk`` port in run R7, without derates (ns)
+.. list-table:: Clock insertion delay from the ``clk`` port in run R14, without derates (ns)
    :header-rows: 1
 
    * - Corner
@@ -169,22 +170,21 @@ side of the register handshake, and is asynchronous to ``clk``.
      - Mean engine register arrival
      - Latest sink
    * - slow_1p08V_125C
-     - 3.475
-     - 3.592
-     - 3.763
+     - 3.456
+     - 3.582
+     - 3.719
    * - typ_1p20V_25C
-     - 2.241
-     - 2.322
-     - 2.435
+     - 2.225
+     - 2.315
+     - 2.406
    * - fast_1p32V_m40C
-     - 1.568
-     - 1.631
-     - 1.710
+     - 1.560
+     - 1.627
+     - 1.687
 
 Balance your clock to the mean engine register arrival, which every port
-budget counts from. The table gives run R7's layout. The clock report in
-the hand-off gives release 1.4's figures per engine instance and SRAM group
-(run R14). The port arcs of the Liberty views carry the block's clock
+budget counts from. The clock report in the hand-off gives the figures per
+engine instance and SRAM group. The port arcs of the Liberty views carry the block's clock
 latency, so you time the ports from them directly. The
 ``min_clock_tree_path`` and ``max_clock_tree_path`` attributes of ``clk`` in
 the top's views are the earliest and latest register arrival without
@@ -323,11 +323,10 @@ What was not run or is estimated
 --------------------------------
 
 * The IR figure assumes every TopMetal2 strap pin is fed.
-* In run R9, release 1.1's layout, every row of the clock budget was met,
-  each at least 0.02 ns inside its limit but the engine's agreement with its
-  views (0.011 ns against 0.02 ns), and the top's hold at sign-off was
-  +0.013 ns, at ``scan_in[17]``. Release 1.4's clock rows and hold are
-  (run R14).
+* In run R14 every row of the clock budget is met, each at least 0.02 ns
+  inside its limit but the engine's agreement with its views (0.009 ns
+  against 0.02 ns). The top's latest sink is 0.023 ns inside its window,
+  and the top's hold at sign-off is +0.052 ns, at ``scan_in[17]``.
 * Each level carries spare cells for a metal-only change (specification,
   Spare cells). The top's spare flops and the engines' are clock tree sinks
   and are held at 0.

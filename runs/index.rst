@@ -5,17 +5,20 @@ One row per run that decided something. Figures are at the slow corner for
 setup and the fast corner for hold, from the flow's own reports unless the
 row says sign-off. Records of the runs are beside this file.
 
-The RTL is frozen at commit 5551111. Runs E5 and R2 and all later ones use
-it, release 1.2's and 1.3's with the locked patch applied to a copy. ``signoff.csv`` holds the figures of the last recorded sign-off run of
-each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
+Runs E5 and R2 to R13 preview use the RTL of commit 5551111, release
+1.2's and 1.3's with the locked patch applied to a copy. R14 preview and
+R14 (release 1.4) use ``rtl/`` with that patch's change and the three
+mends of DR-21 to DR-23, whose engine RTL is unchanged. ``signoff.csv``
+holds the figures of the last recorded sign-off run of each level. Records: ``e1_engine_first_route``, ``e2_test_bins``,
 ``e3_engine_resized``, ``t1_top_first_place``, ``t5_top_route``,
 ``r2_top_resized_engine``, ``r3_top_antenna_stall``,
 ``r4_top_split_gates``, ``r5_release``, ``r7_release`` (which also
 covers E7 and R6), ``r9_release`` (which also covers E9 and R8),
 ``r10_spare_eco_preview``, ``r11_spare_eco_preview`` and ``r12_release``
 (release 1.2), ``clock_power_1v1``, ``clock_power_plan_1v3`` (which covers
-the trials C0 to C11), ``clock_power_1v3`` and ``r13_preview`` (release 1.3);
-excerpts of reports are in ``excerpts/``.
+the trials C0 to C11), ``clock_power_1v3`` and ``r13_preview`` (release 1.3,
+not released), and ``r14_release`` (release 1.4, which also covers E11
+preview and R14 preview); excerpts of reports are in ``excerpts/``.
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +383,48 @@ excerpts of reports are in ``excerpts/``.
      - 0 (global route)
      - 97 (router, stopped)
      - not run
+   * - E11 preview
+     - engine
+     - release 1.4's engine, the same RTL and scripts as release 1.1's
+       (development build, eight threads): SIGNOFF PASS, 31 checks, every
+       recorded figure equal to E10's
+     - +0.148 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0
+     - 432,310 um2; 24.41 mW
+   * - R14 preview
+     - top
+     - release 1.4's top from synthesis with release 1.1's pins fixed: the
+       first synthesis failed sign-off's crossing check (core reset on two
+       ``fclk`` synchronisers), mended; then sign-off 31 of 32 (record
+       failed on the new netlist), recorded; ``make checks-all`` passed
+     - +0.164 (sign-off), +0.161 (flat)
+     - 0
+     - +0.052 (sign-off), +0.055 (flat)
+     - 0
+     - 0
+     - 367,151 um2; 119.86 mW
+   * - E11
+     - engine
+     - clean ``make signoff`` of 65a5f1a (release 1.4): SIGNOFF PASS, 30
+       checks (lock N/A in the clone); final DEF equal to E11 preview's
+     - +0.148 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0
+     - 432,310 um2; 24.41 mW
+   * - R14
+     - top
+     - clean ``make signoff`` of 65a5f1a (release 1.4): SIGNOFF PASS, 31
+       checks (lock N/A in the clone), record met; own checks, hand-off and
+       ``make checks-bad`` on the same build; final DEF equal to R14
+       preview's
+     - +0.164 (sign-off), +0.161 (flat)
+     - 0
+     - +0.052 (sign-off), +0.055 (flat)
+     - 0
+     - 0
+     - 367,151 um2; 119.86 mW
